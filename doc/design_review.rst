@@ -1,0 +1,213 @@
+eldfell-pce design review
+=========================
+
+The plan was reviewed against the requirements before design work began, by working concrete cases through it step
+by step. The cases covered area and pin counts against the floorplan, timing budgets across boundaries and corners,
+the clock and power plans, and the design's own hazards. Every finding came with a failing case, and the plan was
+fixed for each of them (R1 to R16). A second review of the fixed plan found five more cases (S1 to S5), and each is
+settled in the design as the table shows.
+
+A serious finding gives wrong output, loses data or leaves a part that cannot be built. A minor one costs a margin or
+a limit. Bench runs are named by their ``+test=`` argument and model tests by their class and name in
+``model/test_model.py``. Flow checks are named by their Makefile targets, ``check-floorplan`` and the sign-off
+checks ``signoff timing``, ``signoff grid`` and ``ir``, ``signoff clocks`` and ``signoff gatesim``. The model tests
+pass. No bench run or flow check has run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 25 22 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - During a core reset ``adv`` is 0, so every clock gate stays closed and the synchronous reset never reaches the
+       registers behind them. The pipeline, LFSRs, quaternion, phase and fill count keep their state (X at power-up),
+       and the first pairs after a mid-traffic reset are stale. The register file's write gates fail the same way on
+       an APB reset.
+     - serious
+     - Every clock gate is enabled during its domain's reset (enable OR the local reset copy), with ``scan_en`` on
+       its test enable. Each reset's minimum length covers two gated edges.
+     - ``+test=core_reset``, ``+test=apb_reset``, the four-state reset simulation, ``signoff gatesim`` from random
+       and all-ones starts
+     - to be run
+   * - R2
+     - A gated S0 loads one cycle late and drops the first pair of a burst. A ``dout_valid`` enabled by ``adv``
+       stays high through a gap, and one equal to a delayed ``adv`` sends the cleared pipeline after a reset as ten
+       extra pairs.
+     - serious
+     - S0 and the ``adv`` replicas load every cycle. A valid bit travels with each pair from S1 to S11 and reset
+       clears it. ``dout_valid`` is registered every cycle as ``adv`` AND the S10 valid bit.
+     - ``+test=gaps`` (bursts of one pair, output count equal to the model's), ``+test=core_reset`` (first output
+       after the reset)
+     - to be run
+   * - R3
+     - With every stage held by ``adv``, the latency in cycles holds only on an unbroken stream. At one pair every
+       other cycle, pair ``n`` leaves 22 cycles after it arrived, and the last pairs of a burst wait for the next
+       burst.
+     - serious
+     - Latency is defined on an unbroken stream (12 cycles, 13 for a sample moved by the fast-axis offset), and pair
+       ``n`` leaves once pair ``n + 10`` has arrived. The trailing pairs after a burst are given in the integration
+       notes (see S4).
+     - ``+test=workload`` (``FIGURE latency_cycles``), ``+test=gaps`` (n+10 rule)
+     - to be run
+   * - R4
+     - Fields used at different depths do not change on one pair, so a model that switches at the recorded pair
+       disagrees with the pairs already inside. A delay change with odd alignment mixed a word read with the old
+       pointer and one read with the new, which gave a delay of 1 that was never programmed.
+     - serious
+     - Each delay-line word holds three consecutive samples, so any delay is read from one word with one pointer.
+       The specification tables the pair on which each field first acts, relative to ``R``.
+     - ``+test=delays`` (even to odd and back in traffic), ``+test=taps`` (change in traffic),
+       ``CommitTimingTest``, ``DelayLineTest.test_delay_change_one_pointer_r4``
+     - model tests pass, bench to be run
+   * - R5
+     - A toggle commit misbehaves under one reset alone. After an odd number of commits an APB reset commits the
+       defaults, a core reset alone sees a phantom commit after its release, and a commit written during a core
+       reset is lost.
+     - serious
+     - Four-phase level request and acknowledge. The core acts only on a request still high at a boundary, so a
+       reset cancels a commit and never creates one.
+     - ``+test=core_reset`` and ``+test=apb_reset``, each after one and after two commits, with a commit written
+       during a core reset
+     - to be run
+   * - R6
+     - A commit written while the stream is stopped waits with no limit, and the shadow registers stay writable. A
+       write can land on the edge at which the core loads them and give a torn value. ``DELAY_Y`` going from 255 to
+       256 can be read as 511, which puts a read on the address being written.
+     - serious
+     - While a commit is pending, shadow writes and a second commit return PSLVERR. The commit acts at the next
+       boundary that the stream reaches, and ``STATUS.PENDING`` shows it waiting.
+     - ``+test=registers`` (writes while pending), commits during a stop in ``+test=workload`` and
+       ``+test=matrix``
+     - to be run
+   * - R7
+     - From (2^17 - 1, 0, 0, 0) the Newton factor is 1 + 2^-17, the product rounds to 2^17 and wraps to -1.0, so the
+       matrix jumps from I to -I.
+     - serious
+     - Every quaternion component saturates to plus or minus (2^17 - 1) after the rotation and after the Newton
+       step, in RTL and model. The factor has one more integer bit. The reset value is (2^17 - 1, 0, 0, 0).
+     - ``DriftTest.test_newton_overflow_case_r7``, ``test_identity_holds_r7``, ``test_largest_step_r7``,
+       ``+test=drift_max``
+     - model tests pass, bench to be run
+   * - R8
+     - The core's working configuration had no reset. At power-up it holds random values (all ones gives a delay that
+       puts a read on the write address and taps of -1/1024) while the model runs on the defaults.
+     - serious
+     - A core reset loads the defaults into the working configuration, and ``STATUS.DEFAULTS`` shows that no commit
+       has acted since.
+     - ``signoff gatesim`` from all ones, ``+test=core_reset`` (traffic without a commit after the reset)
+     - to be run
+   * - R9
+     - The grid had no path from M8 down to the rails. M6 and M8 both run horizontally, so every connection down from
+       M8 needs M7 metal, and via stacks along the M8 straps would cut every reserved M7 stripe.
+     - serious
+     - M7 straps and via landings only in the two thirds of M7 that the block keeps.
+     - ``signoff grid`` and ``ir``, ``check-floorplan`` (M7 reservation on the routed database)
+     - to be run
+   * - R10
+     - The delay cannot reach 511 samples. A word offset of 255 puts the read on the address being written, so the
+       largest offset is 254 and the largest delay 509.
+     - minor
+     - The range is 0 to 509, derived from the read and write spacing. A write of 510 or 511 returns PSLVERR.
+     - ``DelayLineTest.test_delay_bound_509``, ``test_delay_max_output``, ``+test=delays`` (509 on both axes),
+       ``+test=registers`` (write of 510)
+     - model tests pass, bench to be run
+   * - R11
+     - The timing budget was about 45 ps optimistic. Loaded SDFHx1 clock to Q is about 90 ps, setup about 30 ps,
+       block-wide OCV about 55 ps, and an ICG enable needs about 50 ps of setup with its clock up to 100 ps early.
+     - minor
+     - Separate budgets for flop to flop (687 ps), flop to clock-gate enable (547 ps) and SRAM to flop (552 ps).
+     - ``signoff timing`` at SS with scan, clock gates, OCV and uncertainty in
+     - to be run
+   * - R12
+     - Port registers split between gated and free clock branches miss the 30 ps window around the mean clock
+       arrival, since the tree builder leaves tens of ps between such branches.
+     - minor
+     - Port registers are never gated. The output register uses a multiplexer enable.
+     - ``signoff clocks``
+     - to be run
+   * - R13
+     - Synthesis merges equal flip-flops, so the ``adv`` replicas would collapse into one register that drives the
+       whole block.
+     - minor
+     - The replicas are kept apart in synthesis.
+     - ``check-floorplan`` (count of ``adv`` replicas in the synthesized netlist)
+     - to be run
+   * - R14
+     - In the R0 orientation the read data pins sit at the bottom of each macro, 25 to 34 um from a window above the
+       row, and the hold buffers of the SRAM inputs have no room in the blocked channels.
+     - minor
+     - Macros in MX with the read data at the top. Sample windows and hold buffers at the channel mouths.
+     - ``check-floorplan`` (orientation), ``signoff timing`` (read path at SS, hold at FF)
+     - to be run
+   * - R15
+     - An even tap count has no centre tap, so the fast-axis offset was undefined at 2 and 4 taps.
+     - minor
+     - The offset is ``floor((FD_TAPS - 1) / 2)``.
+     - ``StreamTest.test_unit_centre_tap_aligns_axes_r15``, ``CaseTest.test_every_tap_count`` (2 to 5 taps),
+       ``+test=taps`` at the chosen count with a unit centre tap
+     - model tests pass, bench to be run
+   * - R16
+     - An LFSR seeded or reset to all zeros stays there.
+     - minor
+     - A zero seed is replaced by 0xACE1 for drift and 0x5EED for phase.
+     - ``LfsrTest.test_zero_seed_replaced_r16``, ``test_zero_seed_run_r16``, ``+test=registers`` (seed 0 written
+       and committed)
+     - model tests pass, bench to be run
+   * - S1
+     - A commit is pending with the stream running, and an APB reset clears the request and the shadow registers on
+       one ``apb_clk`` edge. The core's synchronizer still shows the request high for about two core cycles, and if a
+       boundary falls there the core loads defaults or a mixture of old and default bits, possibly a delay of 510 or
+       511. RTL simulation shows clean defaults at worst.
+     - serious
+     - The APB reset clears the request at its first ``apb_clk`` edge and the shadow registers one edge later, so the
+       core loads settled values or none. The minimum APB reset of four ``apb_clk`` periods includes this.
+     - ``+test=apb_reset`` (reset in each cycle around a commit crossing, output checked against the model)
+     - to be run
+   * - S2
+     - The core acts on a commit and raises the acknowledge. A core reset of the first planned length (about 4 ns)
+       follows before the APB side has dropped the request. The reset clears the acknowledge, and at the next
+       boundary the core loads the commit a second time, so a reset creates a commit.
+     - serious
+     - The core reset reaches the APB side through a synchronizer and holds the request low. The minimum core reset
+       of four ``apb_clk`` and eight ``core_clk`` periods (40 ns in func mode) lets the request fall before the core
+       leaves reset.
+     - ``+test=core_reset`` (minimum-length reset right after a commit acts, the core stays on the defaults),
+       ``+test=both_resets``
+     - to be run
+   * - S3
+     - The source sends pairs from the first cycle after ``core_rst_n`` rises. The internal reset lasts two or three
+       more cycles, depending on how the synchronizer resolves, so a varying number of pairs is lost and every later
+       matrix change shifts against the data. RTL simulation always resolves one way, so a test that learned the
+       offset passes.
+     - serious
+     - ``din_valid`` must be low at the first four ``core_clk`` edges after ``core_rst_n`` rises, and a pair at the
+       fifth edge is accepted in both outcomes. The same count applies to ``apb_psel`` after an APB reset.
+     - ``+test=core_reset`` and ``+test=both_resets`` (first pair at the fifth edge, with the release just before
+       and just after a ``core_clk`` edge)
+     - to be run
+   * - S4
+     - At ``FD_TAPS`` 3 and zero delay, ten trailing pairs leave sample ``2n + 1`` of the last pair ``n`` inside the
+       block, because the fast-axis offset puts it in output pair ``n + 1``. At a delay of 509 the full response
+       needs 266 pairs. Stream comparisons pass because the pairs that do come out are right.
+     - serious
+     - ``10 + floor((D + FD_TAPS) / 2)`` trailing pairs, ``D`` the larger delay, in the specification and the
+       integration notes.
+     - ``CaseTest.test_trailing_count_is_exact``, ``test_trailing_full_response``, ``+test=trailing`` (a burst
+       that ends with exactly that count, full response checked)
+     - model tests pass, bench to be run
+   * - S5
+     - At ``FD_TAPS`` 3 with the Y delay changing from 0 to 100 at pair ``n``, the two FIR outputs need four
+       consecutive samples, and the word read holds three. The fourth comes from the window filled at the old delay,
+       so one output pair mixes two delays. A model that uses the new delay for all four disagrees with the
+       hardware, and four samples would need 80 bits of a 64-bit word.
+     - serious
+     - The specification states that a delay or tap change acts on the delay-line output pairs, and that the FIR
+       window and the fast-axis offset still hold pairs read before the change. The model works the same way.
+     - ``DelayLineTest.test_delay_change_one_pointer_r4``, ``+test=delays`` (delay change in traffic against the
+       model)
+     - model tests pass, bench to be run
