@@ -1,0 +1,196 @@
+// Jones matrix from quaternion and phase
+
+module pce_coef (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire [2:0]  pos,
+    input  wire [71:0] quaternion,
+    input  wire [11:0] cosine,
+    input  wire [11:0] sine,
+    output wire [95:0] matrix
+);
+
+    localparam WIDTH = 31;
+
+    // Offsets of the six Booth rows of one product
+    localparam [WIDTH-1:0] OFFSET = -((1 << 18) + (1 << 20) + (1 << 22) + (1 << 24) + (1 << 26) + (1 << 28));
+
+    // Reset matrix M0
+    localparam [95:0] IDENTITY = {12'd0, 12'd2047, 12'd0, 12'd0, 12'd0, 12'd0, 12'd0, 12'd2047};
+
+    // Entry pairs and the active matrix
+    reg [95:0]        entries;
+    reg [95:0]        active;
+
+    wire [1:0]         product_step;
+    wire [1:0]         entry_step;
+    wire [35:0]        multiplicand;
+    wire [23:0]        multiplier;
+    wire [2*WIDTH-1:0] product;
+    wire               negate_first_v;
+    wire               negate_second_u;
+    wire               negate_second_v;
+    wire [WIDTH-1:0]   first_u;
+    wire [WIDTH-1:0]   first_v;
+    wire [WIDTH-1:0]   first_bias;
+    wire [WIDTH-1:0]   second_u;
+    wire [WIDTH-1:0]   second_v;
+    wire [WIDTH-1:0]   second_bias;
+    wire [WIDTH-1:0]   first_total;
+    wire [WIDTH-1:0]   second_total;
+    wire [95:0]        next_matrix;
+
+    // Carry of a 3:2 compressor
+    function [WIDTH-1:0] carry_of;
+        input [WIDTH-1:0] first;
+        input [WIDTH-1:0] second;
+        input [WIDTH-1:0] third;
+        begin
+            carry_of = ((first & second) | (first & third) | (second & third)) << 1;
+        end
+    endfunction
+
+    // Round half to even by 17 bits and saturate to 12 bits
+    // The total already holds the rounding half, so only an exact tie needs its
+    // LSB cleared.
+    function [11:0] round_entry;
+        input [WIDTH-1:0] total;
+        reg   [13:0]      rounded;
+        begin
+            rounded = {total[30:18], total[17] & (total[16:0] != 17'd0)};
+            if (rounded[13:11] == 3'b000 || rounded[13:11] == 3'b111) begin
+                round_entry = rounded[11:0];
+            end else if (rounded[13]) begin
+                round_entry = 12'h800;
+            end else begin
+                round_entry = 12'h7ff;
+            end
+        end
+    endfunction
+
+    // Step of the products and of the entries
+    // The products of step s are formed at the edge with pos s+1, added at s+2
+    // and combined at s+3, so the four entry pairs are complete after pos 6.
+    // These registers load at every edge and need no reset, because their
+    // inputs hold still from one boundary to the next.
+    //   step 0: u = aC, v = bS, entries J11r = u - v, J22r = u + v
+    //   step 1: u = aS, v = bC, entries J11i = u + v, J22i = u - v
+    //   step 2: u = cC, v = dS, entries J12r = u - v, J21r = -u - v
+    //   step 3: u = cS, v = dC, entries J12i = u + v, J21i = -u + v
+    assign product_step = pos[1:0] + 2'd3;
+    assign entry_step = pos[1:0] + 2'd1;
+
+    // Select the operands
+    assign multiplicand[17:0] = product_step[1] ? quaternion[53:36] : quaternion[17:0];
+    assign multiplicand[35:18] = product_step[1] ? quaternion[71:54] : quaternion[35:18];
+    assign multiplier[11:0] = product_step[0] ? sine : cosine;
+    assign multiplier[23:12] = product_step[0] ? cosine : sine;
+
+    // Two shared multipliers, u and v
+    genvar unit;
+    genvar digit;
+    generate
+        for (unit = 0; unit < 2; unit = unit + 1) begin : multiply
+            wire [12:0]      recoded;
+            wire [6*19-1:0]  booth_rows;
+            wire [5:0]       negative;
+            wire [WIDTH-1:0] rows [0:6];
+            wire [WIDTH-1:0] level_one [0:4];
+            wire [WIDTH-1:0] level_two [0:3];
+            wire [WIDTH-1:0] level_three [0:2];
+            reg  [WIDTH-1:0] partial_sum;
+            reg  [WIDTH-1:0] partial_carry;
+            reg  [WIDTH-1:0] total;
+
+            assign recoded = {multiplier[12*unit +: 12], 1'b0};
+
+            // Booth rows of the 12-bit multiplier
+            for (digit = 0; digit < 6; digit = digit + 1) begin : booth
+                pce_booth_row #(
+                    .WIDTH(18)
+                ) generator (
+                    .bits(recoded[2*digit +: 3]),
+                    .negate(1'b0),
+                    .multiplicand(multiplicand[18*unit +: 18]),
+                    .row(booth_rows[19*digit +: 19]),
+                    .negative(negative[digit])
+                );
+
+                if (digit == 0) begin : first
+                    assign rows[digit] = {{(WIDTH-19){1'b0}}, booth_rows[19*digit +: 19]};
+                end else begin : later
+                    assign rows[digit] = ({{(WIDTH-19){1'b0}}, booth_rows[19*digit +: 19]} << (2*digit)) | ({{(WIDTH-1){1'b0}}, negative[digit-1]} << (2*digit-2));
+                end
+            end
+
+            assign rows[6] = OFFSET | ({{(WIDTH-1){1'b0}}, negative[5]} << 10);
+
+            // Compress 7 rows to 5, 4, 3 and 2
+            assign level_one[0] = rows[0] ^ rows[1] ^ rows[2];
+            assign level_one[1] = carry_of(rows[0], rows[1], rows[2]);
+            assign level_one[2] = rows[3] ^ rows[4] ^ rows[5];
+            assign level_one[3] = carry_of(rows[3], rows[4], rows[5]);
+            assign level_one[4] = rows[6];
+
+            assign level_two[0] = level_one[0] ^ level_one[1] ^ level_one[2];
+            assign level_two[1] = carry_of(level_one[0], level_one[1], level_one[2]);
+            assign level_two[2] = level_one[3];
+            assign level_two[3] = level_one[4];
+
+            assign level_three[0] = level_two[0] ^ level_two[1] ^ level_two[2];
+            assign level_three[1] = carry_of(level_two[0], level_two[1], level_two[2]);
+            assign level_three[2] = level_two[3];
+
+            // Carry-save product
+            always @(posedge clk) begin
+                partial_sum <= level_three[0] ^ level_three[1] ^ level_three[2];
+                partial_carry <= carry_of(level_three[0], level_three[1], level_three[2]);
+            end
+
+            // Add the product
+            always @(posedge clk) begin
+                total <= partial_sum + partial_carry;
+            end
+
+            assign product[WIDTH*unit +: WIDTH] = total;
+        end
+    endgenerate
+
+    // Signs of the entry pair
+    assign negate_first_v = ~entry_step[0];
+    assign negate_second_u = entry_step[1];
+    assign negate_second_v = entry_step[1] ^ entry_step[0];
+
+    // Invert the negated products
+    // The missing ones of the inversions and the rounding half go into a third
+    // row, which one 3:2 stage folds in ahead of the add.
+    assign first_u = product[WIDTH-1:0];
+    assign first_v = product[2*WIDTH-1:WIDTH] ^ {WIDTH{negate_first_v}};
+    assign first_bias = {{(WIDTH-17){1'b0}}, 1'b1, 15'd0, negate_first_v};
+    assign second_u = product[WIDTH-1:0] ^ {WIDTH{negate_second_u}};
+    assign second_v = product[2*WIDTH-1:WIDTH] ^ {WIDTH{negate_second_v}};
+    assign second_bias = {{(WIDTH-17){1'b0}}, 1'b1, 14'd0, negate_second_u & negate_second_v, negate_second_u ^ negate_second_v};
+
+    assign first_total = (first_u ^ first_v ^ first_bias) + carry_of(first_u, first_v, first_bias);
+    assign second_total = (second_u ^ second_v ^ second_bias) + carry_of(second_u, second_v, second_bias);
+
+    // Shift the entry pairs in, newest at the bottom
+    always @(posedge clk) begin
+        entries <= {entries[71:0], round_entry(second_total), round_entry(first_total)};
+    end
+
+    // Arrange the pairs in bus order
+    assign next_matrix = {entries[71:60], entries[95:84], entries[23:12], entries[47:36], entries[11:0], entries[35:24], entries[59:48], entries[83:72]};
+
+    // Active matrix, loaded at the boundary edge
+    always @(posedge clk) begin
+        if (rst) begin
+            active <= IDENTITY;
+        end else if (pos == 3'd7) begin
+            active <= next_matrix;
+        end
+    end
+
+    assign matrix = active;
+
+endmodule

@@ -1,0 +1,380 @@
+// Polarization drift quaternion
+
+module pce_drift (
+    input  wire        clk,
+    input  wire        rst,
+    input  wire [2:0]  pos,
+    input  wire [3:0]  drift_step,
+    input  wire        load_seed,
+    input  wire [15:0] seed,
+    output wire [71:0] quaternion
+);
+
+    localparam [15:0] DEFAULT_SEED = 16'hace1;
+    localparam [71:0] START = {18'd0, 18'd0, 18'd0, 18'd131071};
+
+    // Rotation sums
+    // Component k adds three terms, each a quaternion component times one
+    // LFSR angle x, y or z, listed here by term index 3k+t.
+    //   a: -b*x - c*y - d*z
+    //   b:  a*x + c*z - d*y
+    //   c:  a*y - b*z + d*x
+    //   d:  a*z + b*y - c*x
+    localparam ROTATION_WIDTH = 24;
+    localparam [23:0] TERM_OPERAND = {2'd2, 2'd1, 2'd0, 2'd3, 2'd1, 2'd0, 2'd3, 2'd2, 2'd0, 2'd3, 2'd2, 2'd1};
+    localparam [23:0] TERM_ANGLE = {2'd0, 2'd1, 2'd2, 2'd0, 2'd2, 2'd1, 2'd1, 2'd2, 2'd0, 2'd2, 2'd1, 2'd0};
+    localparam [11:0] TERM_NEGATE = 12'b1000_1010_0111;
+
+    // Offsets of the two Booth rows of each of the three terms
+    localparam [ROTATION_WIDTH-1:0] ROTATION_OFFSET = 24'd0 - 3 * (24'h5 << 18);
+
+    // Newton products are 18 by 19 bits with nine Booth rows
+    // Every product carries the rounding half 2^16. The norm sees four of them,
+    // and its bias takes them out again.
+    localparam NEWTON_WIDTH = 38;
+    localparam [NEWTON_WIDTH-1:0] PRODUCT_OFFSET = 38'd0 - (38'h15555 << 19);
+    localparam [NEWTON_WIDTH-1:0] FACTOR_BIAS = (38'd3 << 34) + (38'd1 << 18) + (38'd1 << 17) + 38'd2;
+
+    // Period state
+    reg [71:0] state;
+    reg [15:0] lfsr;
+
+    // Norm and Newton factor
+    reg [NEWTON_WIDTH-1:0] norm_sum;
+    reg [NEWTON_WIDTH-1:0] norm_carry;
+    reg [18:0]             factor;
+
+    wire [11:0]               angle;
+    wire [ROTATION_WIDTH-1:0] rounding_half;
+    wire [4:0]                shift;
+    wire [3:0]                fine_shift;
+    wire                      use_factor;
+    wire [71:0]               rotated_all;
+    wire [4*NEWTON_WIDTH-1:0] product_sum;
+    wire [4*NEWTON_WIDTH-1:0] product_carry;
+    wire [NEWTON_WIDTH-1:0]   norm_rows [0:7];
+    wire [NEWTON_WIDTH-1:0]   norm_one [0:5];
+    wire [NEWTON_WIDTH-1:0]   norm_two [0:3];
+    wire [NEWTON_WIDTH-1:0]   norm_three [0:2];
+    wire [NEWTON_WIDTH-1:0]   flipped_sum;
+    wire [NEWTON_WIDTH-1:0]   flipped_carry;
+    wire [NEWTON_WIDTH-1:0]   scaled_norm;
+    wire [71:0]               next_state;
+
+    // Carry of a 3:2 compressor
+    function [ROTATION_WIDTH-1:0] short_carry_of;
+        input [ROTATION_WIDTH-1:0] first;
+        input [ROTATION_WIDTH-1:0] second;
+        input [ROTATION_WIDTH-1:0] third;
+        begin
+            short_carry_of = ((first & second) | (first & third) | (second & third)) << 1;
+        end
+    endfunction
+
+    function [NEWTON_WIDTH-1:0] carry_of;
+        input [NEWTON_WIDTH-1:0] first;
+        input [NEWTON_WIDTH-1:0] second;
+        input [NEWTON_WIDTH-1:0] third;
+        begin
+            carry_of = ((first & second) | (first & third) | (second & third)) << 1;
+        end
+    endfunction
+
+    // Saturate to plus or minus (2^17 - 1)
+    function [17:0] limit;
+        input [20:0] value;
+        begin
+            if (value[20:17] == 4'b0000) begin
+                limit = value[17:0];
+            end else if (value[20:17] == 4'b1111 && value[16:0] != 17'd0) begin
+                limit = value[17:0];
+            end else if (value[20]) begin
+                limit = 18'h20001;
+            end else begin
+                limit = 18'h1ffff;
+            end
+        end
+    endfunction
+
+    // Eight steps of the LFSR
+    function [15:0] advance;
+        input [15:0] value;
+        integer step;
+        begin
+            advance = value;
+            for (step = 0; step < 8; step = step + 1) begin
+                advance = {advance[14:0], advance[15] ^ advance[13] ^ advance[12] ^ advance[10]};
+            end
+        end
+    endfunction
+
+    // Angles and rounding of the rotation step
+    // An angle is sx4 << (S - 1), so each term is the 4-bit nibble times the
+    // component, and the sum rounds by 18 - S bits instead of 17. A step of 0
+    // clears the nibbles and the rounding half, so the rotation adds nothing.
+    assign angle = (drift_step == 4'd0) ? 12'd0 : lfsr[11:0];
+    assign rounding_half = (drift_step == 4'd0) ? {ROTATION_WIDTH{1'b0}} : (24'h020000 >> drift_step);
+    assign shift = 5'd18 - {1'b0, drift_step};
+    assign fine_shift = 4'd8 - drift_step;
+
+    // Multiply by the factor at the pos 6 edge, square otherwise
+    assign use_factor = (pos == 3'd6);
+
+    // Every step register loads at each edge. Its inputs hold still from one
+    // boundary to the next, so the step with pos j is valid from that edge on:
+    //   pos 0  rotation sums, carry-save
+    //   pos 1  rotation sums added and rounded
+    //   pos 2  added to the component, saturated
+    //   pos 3  squares, carry-save
+    //   pos 4  norm, carry-save
+    //   pos 5  Newton factor
+    //   pos 6  component times factor, carry-save
+    //   pos 7  rounded, saturated, loaded into the state
+    genvar component;
+    genvar term;
+    genvar digit;
+    generate
+        for (component = 0; component < 4; component = component + 1) begin : rotate
+            wire [6*19-1:0]           booth_rows;
+            wire [5:0]                negative;
+            wire [1:0]                last_count;
+            wire [ROTATION_WIDTH-1:0] rows [0:6];
+            wire [ROTATION_WIDTH-1:0] level_one [0:4];
+            wire [ROTATION_WIDTH-1:0] level_two [0:3];
+            wire [ROTATION_WIDTH-1:0] level_three [0:2];
+            wire [ROTATION_WIDTH-1:0] total;
+            wire [ROTATION_WIDTH-1:0] low_mask;
+            wire [27:0]               extended;
+            wire [13:0]               shifted;
+            wire [19:0]               moved;
+            reg  [ROTATION_WIDTH-1:0] rotation_sum;
+            reg  [ROTATION_WIDTH-1:0] rotation_carry;
+            reg  [13:0]               rotation_round;
+            reg  [17:0]               rotated;
+
+            // Booth rows of the three terms
+            for (term = 0; term < 3; term = term + 1) begin : product
+                localparam INDEX = 3 * component + term;
+                localparam OPERAND = TERM_OPERAND[2*INDEX +: 2];
+                localparam ANGLE = TERM_ANGLE[2*INDEX +: 2];
+
+                wire [4:0] recoded;
+
+                assign recoded = {angle[4*ANGLE +: 4], 1'b0};
+
+                for (digit = 0; digit < 2; digit = digit + 1) begin : booth
+                    pce_booth_row #(
+                        .WIDTH(18)
+                    ) generator (
+                        .bits(recoded[2*digit +: 3]),
+                        .negate(TERM_NEGATE[INDEX]),
+                        .multiplicand(state[18*OPERAND +: 18]),
+                        .row(booth_rows[19*(2*term+digit) +: 19]),
+                        .negative(negative[2*term+digit])
+                    );
+                end
+
+                assign rows[2*term] = {{(ROTATION_WIDTH-19){1'b0}}, booth_rows[19*(2*term) +: 19]};
+                assign rows[2*term+1] = {{(ROTATION_WIDTH-21){1'b0}}, booth_rows[19*(2*term+1) +: 19], 1'b0, negative[2*term]};
+            end
+
+            // Count the negative bits of the second digits into the constant row
+            assign last_count[0] = negative[1] ^ negative[3] ^ negative[5];
+            assign last_count[1] = (negative[1] & negative[3]) | (negative[1] & negative[5]) | (negative[3] & negative[5]);
+            assign rows[6] = ROTATION_OFFSET | rounding_half | {{(ROTATION_WIDTH-4){1'b0}}, last_count, 2'b00};
+
+            // Compress 7 rows to 5, 4, 3 and 2
+            assign level_one[0] = rows[0] ^ rows[1] ^ rows[2];
+            assign level_one[1] = short_carry_of(rows[0], rows[1], rows[2]);
+            assign level_one[2] = rows[3] ^ rows[4] ^ rows[5];
+            assign level_one[3] = short_carry_of(rows[3], rows[4], rows[5]);
+            assign level_one[4] = rows[6];
+
+            assign level_two[0] = level_one[0] ^ level_one[1] ^ level_one[2];
+            assign level_two[1] = short_carry_of(level_one[0], level_one[1], level_one[2]);
+            assign level_two[2] = level_one[3];
+            assign level_two[3] = level_one[4];
+
+            assign level_three[0] = level_two[0] ^ level_two[1] ^ level_two[2];
+            assign level_three[1] = short_carry_of(level_two[0], level_two[1], level_two[2]);
+            assign level_three[2] = level_two[3];
+
+            // pos 0
+            always @(posedge clk) begin
+                rotation_sum <= level_three[0] ^ level_three[1] ^ level_three[2];
+                rotation_carry <= short_carry_of(level_three[0], level_three[1], level_three[2]);
+            end
+
+            // Add, shift right by 18 - S and clear the LSB on a tie
+            // The sum is below 2^22 in magnitude, so 14 bits hold the shifted value.
+            assign total = rotation_sum + rotation_carry;
+            assign low_mask = ~({ROTATION_WIDTH{1'b1}} << shift);
+            assign extended = {{14{total[ROTATION_WIDTH-1]}}, total[ROTATION_WIDTH-1:10]} >> fine_shift;
+            assign shifted = extended[13:0];
+
+            // pos 1
+            always @(posedge clk) begin
+                rotation_round <= {shifted[13:1], shifted[0] & ((total & low_mask) != {ROTATION_WIDTH{1'b0}})};
+            end
+
+            // Add the rounded sum to the component
+            assign moved = {{2{state[18*component+17]}}, state[18*component +: 18]} + {{6{rotation_round[13]}}, rotation_round};
+
+            // pos 2
+            always @(posedge clk) begin
+                rotated <= limit({moved[19], moved});
+            end
+
+            assign rotated_all[18*component +: 18] = rotated;
+        end
+
+        for (component = 0; component < 4; component = component + 1) begin : newton
+            wire [18:0]             recoded;
+            wire [18:0]             multiplicand;
+            wire [9*20-1:0]         booth_rows;
+            wire [8:0]              negative;
+            wire [NEWTON_WIDTH-1:0] rows [0:9];
+            wire [NEWTON_WIDTH-1:0] level_one [0:6];
+            wire [NEWTON_WIDTH-1:0] level_two [0:4];
+            wire [NEWTON_WIDTH-1:0] level_three [0:3];
+            wire [NEWTON_WIDTH-1:0] level_four [0:2];
+            wire [NEWTON_WIDTH-1:0] total;
+            wire [20:0]             rounded;
+            reg  [NEWTON_WIDTH-1:0] partial_sum;
+            reg  [NEWTON_WIDTH-1:0] partial_carry;
+
+            // Square at pos 3, product with the factor at pos 6
+            assign recoded = {rotated_all[18*component +: 18], 1'b0};
+            assign multiplicand = use_factor ? factor : {rotated_all[18*component+17], rotated_all[18*component +: 18]};
+
+            for (digit = 0; digit < 9; digit = digit + 1) begin : booth
+                pce_booth_row #(
+                    .WIDTH(19)
+                ) generator (
+                    .bits(recoded[2*digit +: 3]),
+                    .negate(1'b0),
+                    .multiplicand(multiplicand),
+                    .row(booth_rows[20*digit +: 20]),
+                    .negative(negative[digit])
+                );
+
+                if (digit == 0) begin : first
+                    assign rows[digit] = {{(NEWTON_WIDTH-20){1'b0}}, booth_rows[20*digit +: 20]};
+                end else begin : later
+                    assign rows[digit] = ({{(NEWTON_WIDTH-20){1'b0}}, booth_rows[20*digit +: 20]} << (2*digit)) | ({{(NEWTON_WIDTH-1){1'b0}}, negative[digit-1]} << (2*digit-2));
+                end
+            end
+
+            // The last negative bit and the rounding half share bit 16
+            assign rows[9] = PRODUCT_OFFSET | {{(NEWTON_WIDTH-18){1'b0}}, negative[8], ~negative[8], 16'd0};
+
+            // Compress 10 rows to 7, 5, 4, 3 and 2
+            assign level_one[0] = rows[0] ^ rows[1] ^ rows[2];
+            assign level_one[1] = carry_of(rows[0], rows[1], rows[2]);
+            assign level_one[2] = rows[3] ^ rows[4] ^ rows[5];
+            assign level_one[3] = carry_of(rows[3], rows[4], rows[5]);
+            assign level_one[4] = rows[6] ^ rows[7] ^ rows[8];
+            assign level_one[5] = carry_of(rows[6], rows[7], rows[8]);
+            assign level_one[6] = rows[9];
+
+            assign level_two[0] = level_one[0] ^ level_one[1] ^ level_one[2];
+            assign level_two[1] = carry_of(level_one[0], level_one[1], level_one[2]);
+            assign level_two[2] = level_one[3] ^ level_one[4] ^ level_one[5];
+            assign level_two[3] = carry_of(level_one[3], level_one[4], level_one[5]);
+            assign level_two[4] = level_one[6];
+
+            assign level_three[0] = level_two[0] ^ level_two[1] ^ level_two[2];
+            assign level_three[1] = carry_of(level_two[0], level_two[1], level_two[2]);
+            assign level_three[2] = level_two[3];
+            assign level_three[3] = level_two[4];
+
+            assign level_four[0] = level_three[0] ^ level_three[1] ^ level_three[2];
+            assign level_four[1] = carry_of(level_three[0], level_three[1], level_three[2]);
+            assign level_four[2] = level_three[3];
+
+            // pos 3 and pos 6
+            always @(posedge clk) begin
+                partial_sum <= level_four[0] ^ level_four[1] ^ level_four[2];
+                partial_carry <= carry_of(level_four[0], level_four[1], level_four[2]);
+            end
+
+            assign product_sum[NEWTON_WIDTH*component +: NEWTON_WIDTH] = partial_sum;
+            assign product_carry[NEWTON_WIDTH*component +: NEWTON_WIDTH] = partial_carry;
+
+            // Add, round half to even by 17 bits and saturate
+            assign total = partial_sum + partial_carry;
+            assign rounded = {total[37:18], total[17] & (total[16:0] != 17'd0)};
+            assign next_state[18*component +: 18] = limit(rounded);
+        end
+    endgenerate
+
+    // Sum the four squares
+    assign norm_rows[0] = product_sum[0 +: NEWTON_WIDTH];
+    assign norm_rows[1] = product_carry[0 +: NEWTON_WIDTH];
+    assign norm_rows[2] = product_sum[NEWTON_WIDTH +: NEWTON_WIDTH];
+    assign norm_rows[3] = product_carry[NEWTON_WIDTH +: NEWTON_WIDTH];
+    assign norm_rows[4] = product_sum[2*NEWTON_WIDTH +: NEWTON_WIDTH];
+    assign norm_rows[5] = product_carry[2*NEWTON_WIDTH +: NEWTON_WIDTH];
+    assign norm_rows[6] = product_sum[3*NEWTON_WIDTH +: NEWTON_WIDTH];
+    assign norm_rows[7] = product_carry[3*NEWTON_WIDTH +: NEWTON_WIDTH];
+
+    // Compress 8 rows to 6, 4, 3 and 2
+    assign norm_one[0] = norm_rows[0] ^ norm_rows[1] ^ norm_rows[2];
+    assign norm_one[1] = carry_of(norm_rows[0], norm_rows[1], norm_rows[2]);
+    assign norm_one[2] = norm_rows[3] ^ norm_rows[4] ^ norm_rows[5];
+    assign norm_one[3] = carry_of(norm_rows[3], norm_rows[4], norm_rows[5]);
+    assign norm_one[4] = norm_rows[6];
+    assign norm_one[5] = norm_rows[7];
+
+    assign norm_two[0] = norm_one[0] ^ norm_one[1] ^ norm_one[2];
+    assign norm_two[1] = carry_of(norm_one[0], norm_one[1], norm_one[2]);
+    assign norm_two[2] = norm_one[3] ^ norm_one[4] ^ norm_one[5];
+    assign norm_two[3] = carry_of(norm_one[3], norm_one[4], norm_one[5]);
+
+    assign norm_three[0] = norm_two[0] ^ norm_two[1] ^ norm_two[2];
+    assign norm_three[1] = carry_of(norm_two[0], norm_two[1], norm_two[2]);
+    assign norm_three[2] = norm_two[3];
+
+    // pos 4
+    always @(posedge clk) begin
+        norm_sum <= norm_three[0] ^ norm_three[1] ^ norm_three[2];
+        norm_carry <= carry_of(norm_three[0], norm_three[1], norm_three[2]);
+    end
+
+    // Newton factor 3 * 2^16 - rhe(n, 18)
+    // It is formed as rhe(3 * 2^34 - n, 18), which is equal because round half
+    // to even is odd-symmetric and 3 * 2^16 is even. The norm is negated in
+    // carry-save form, so two ones join the bias.
+    assign flipped_sum = ~norm_sum;
+    assign flipped_carry = ~norm_carry;
+    assign scaled_norm = (flipped_sum ^ flipped_carry ^ FACTOR_BIAS) + carry_of(flipped_sum, flipped_carry, FACTOR_BIAS);
+
+    // pos 5
+    always @(posedge clk) begin
+        factor <= {scaled_norm[36:19], scaled_norm[18] & (scaled_norm[17:0] != 18'd0)};
+    end
+
+    // pos 7, boundary edge
+    always @(posedge clk) begin
+        if (rst) begin
+            state <= START;
+        end else if (pos == 3'd7) begin
+            state <= next_state;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (rst) begin
+            lfsr <= DEFAULT_SEED;
+        end else if (pos == 3'd7) begin
+            if (load_seed) begin
+                lfsr <= (seed == 16'd0) ? DEFAULT_SEED : seed;
+            end else begin
+                lfsr <= advance(lfsr);
+            end
+        end
+    end
+
+    assign quaternion = state;
+
+endmodule
