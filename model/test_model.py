@@ -421,8 +421,8 @@ class CaseTest(unittest.TestCase):
 
     def test_generator_reproducible(self):
         with tempfile.TemporaryDirectory() as first, tempfile.TemporaryDirectory() as second:
-            quiet_generate(first, 3)
-            quiet_generate(second, 3)
+            quiet_generate(first, gen_cases.DEFAULT_TAPS)
+            quiet_generate(second, gen_cases.DEFAULT_TAPS)
             names = sorted(os.listdir(first))
             self.assertEqual(len(names), 3 * len(gen_cases.CASES))
             match, mismatch, errors = filecmp.cmpfiles(first, second, names, shallow=False)

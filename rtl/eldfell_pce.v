@@ -1,7 +1,7 @@
 // Polarization channel emulator
 
 module eldfell_pce #(
-    parameter FD_TAPS = 3
+    parameter FD_TAPS = 4
 ) (
     input  wire        core_clk,
     input  wire        core_rst_n,

@@ -1,7 +1,7 @@
 // Fractional-delay filter
 
 module pce_fd_fir #(
-    parameter FD_TAPS = 3
+    parameter FD_TAPS = 4
 ) (
     input  wire                  clk_products,
     input  wire                  clk_sum,

@@ -1,7 +1,7 @@
 // APB register file
 
 module pce_regfile #(
-    parameter FD_TAPS = 3
+    parameter FD_TAPS = 4
 ) (
     input  wire                  clk,
     input  wire                  rst,
