@@ -9,9 +9,14 @@ settled in the design as the table shows.
 
 A serious finding gives wrong output, loses data or leaves a part that cannot be built. A minor one costs a margin or
 a limit. Bench runs are named by their ``+test=`` argument and model tests by their class and name in
-``model/test_model.py``. Flow checks are named by their Makefile targets, ``check-floorplan`` and the sign-off
-checks ``signoff timing``, ``signoff grid`` and ``ir``, ``signoff clocks`` and ``signoff gatesim``. The model tests
-pass. No bench run or flow check has run yet.
+``model/test_model.py``. Flow checks are named by their Makefile target ``check-floorplan`` and by the sign-off
+checks ``signoff slack``, ``signoff grid`` and ``ir``, ``signoff clocks`` and ``signoff gatesim``. Runs of the flow
+are named as in runs/.
+
+All eleven bench runs pass in ``signoff run --only lock,design,bench``, and the 42 model tests pass. The flow has
+reached global routing (run r04). Detailed routing, the sign-off timing and the sign-off checks named below, the
+scan shift simulation, the four-state simulation and ``check-floorplan`` on the real database have no result yet.
+The timing figures rest on the typical-only SRAM view, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -33,7 +38,7 @@ pass. No bench run or flow check has run yet.
        its test enable. Each reset's minimum length covers two gated edges.
      - ``+test=core_reset``, ``+test=apb_reset``, the four-state reset simulation, ``signoff gatesim`` from random
        and all-ones starts
-     - to be run
+     - bench passes, four-state simulation and gatesim to be run
    * - R2
      - A gated S0 loads one cycle late and drops the first pair of a burst. A ``dout_valid`` enabled by ``adv``
        stays high through a gap, and one equal to a delayed ``adv`` sends the cleared pipeline after a reset as ten
@@ -43,7 +48,7 @@ pass. No bench run or flow check has run yet.
        clears it. ``dout_valid`` is registered every cycle as ``adv`` AND the S10 valid bit.
      - ``+test=gaps`` (bursts of one pair, output count equal to the model's), ``+test=core_reset`` (first output
        after the reset)
-     - to be run
+     - passes
    * - R3
      - With every stage held by ``adv``, the latency in cycles holds only on an unbroken stream. At one pair every
        other cycle, pair ``n`` leaves 22 cycles after it arrived, and the last pairs of a burst wait for the next
@@ -53,7 +58,7 @@ pass. No bench run or flow check has run yet.
        ``n`` leaves once pair ``n + 10`` has arrived. The trailing pairs after a burst are given in the integration
        notes (see S4).
      - ``+test=workload`` (``FIGURE latency_cycles``), ``+test=gaps`` (n+10 rule)
-     - to be run
+     - passes, latency 13 cycles
    * - R4
      - Fields used at different depths do not change on one pair, so a model that switches at the recorded pair
        disagrees with the pairs already inside. A delay change with odd alignment mixed a word read with the old
@@ -63,7 +68,7 @@ pass. No bench run or flow check has run yet.
        The specification tables the pair on which each field first acts, relative to ``R``.
      - ``+test=delays`` (even to odd and back in traffic), ``+test=taps`` (change in traffic),
        ``CommitTimingTest``, ``DelayLineTest.test_delay_change_one_pointer_r4``
-     - model tests pass, bench to be run
+     - passes
    * - R5
      - A toggle commit misbehaves under one reset alone. After an odd number of commits an APB reset commits the
        defaults, a core reset alone sees a phantom commit after its release, and a commit written during a core
@@ -73,7 +78,7 @@ pass. No bench run or flow check has run yet.
        reset cancels a commit and never creates one.
      - ``+test=core_reset`` and ``+test=apb_reset``, each after one and after two commits, with a commit written
        during a core reset
-     - to be run
+     - passes
    * - R6
      - A commit written while the stream is stopped waits with no limit, and the shadow registers stay writable. A
        write can land on the edge at which the core loads them and give a torn value. ``DELAY_Y`` going from 255 to
@@ -83,7 +88,7 @@ pass. No bench run or flow check has run yet.
        boundary that the stream reaches, and ``STATUS.PENDING`` shows it waiting.
      - ``+test=registers`` (writes while pending), commits during a stop in ``+test=workload`` and
        ``+test=matrix``
-     - to be run
+     - passes
    * - R7
      - From (2^17 - 1, 0, 0, 0) the Newton factor is 1 + 2^-17, the product rounds to 2^17 and wraps to -1.0, so the
        matrix jumps from I to -I.
@@ -92,7 +97,7 @@ pass. No bench run or flow check has run yet.
        step, in RTL and model. The factor has one more integer bit. The reset value is (2^17 - 1, 0, 0, 0).
      - ``DriftTest.test_newton_overflow_case_r7``, ``test_identity_holds_r7``, ``test_largest_step_r7``,
        ``+test=drift_max``
-     - model tests pass, bench to be run
+     - passes
    * - R8
      - The core's working configuration had no reset. At power-up it holds random values (all ones gives a delay that
        puts a read on the write address and taps of -1/1024) while the model runs on the defaults.
@@ -100,7 +105,7 @@ pass. No bench run or flow check has run yet.
      - A core reset loads the defaults into the working configuration, and ``STATUS.DEFAULTS`` shows that no commit
        has acted since.
      - ``signoff gatesim`` from all ones, ``+test=core_reset`` (traffic without a commit after the reset)
-     - to be run
+     - bench passes, gatesim to be run
    * - R9
      - The grid had no path from M8 down to the rails. M6 and M8 both run horizontally, so every connection down from
        M8 needs M7 metal, and via stacks along the M8 straps would cut every reserved M7 stripe.
@@ -115,14 +120,15 @@ pass. No bench run or flow check has run yet.
      - The range is 0 to 509, derived from the read and write spacing. A write of 510 or 511 returns PSLVERR.
      - ``DelayLineTest.test_delay_bound_509``, ``test_delay_max_output``, ``+test=delays`` (509 on both axes),
        ``+test=registers`` (write of 510)
-     - model tests pass, bench to be run
+     - passes
    * - R11
      - The timing budget was about 45 ps optimistic. Loaded SDFHx1 clock to Q is about 90 ps, setup about 30 ps,
        block-wide OCV about 55 ps, and an ICG enable needs about 50 ps of setup with its clock up to 100 ps early.
      - minor
      - Separate budgets for flop to flop (687 ps), flop to clock-gate enable (547 ps) and SRAM to flop (552 ps).
-     - ``signoff timing`` at SS with scan, clock gates, OCV and uncertainty in
-     - to be run
+     - ``signoff slack`` at SS with scan, clock gates, OCV and uncertainty in
+     - r02 placement +14.9 ps setup, r03 clock tree and r04 global route +2.3 ps setup and +5.0 ps hold after
+       repair, ``signoff slack`` to be run
    * - R12
      - Port registers split between gated and free clock branches miss the 30 ps window around the mean clock
        arrival, since the tree builder leaves tens of ps between such branches.
@@ -136,13 +142,13 @@ pass. No bench run or flow check has run yet.
      - minor
      - The replicas are kept apart in synthesis.
      - ``check-floorplan`` (count of ``adv`` replicas in the synthesized netlist)
-     - to be run
+     - five replicas seen in the synthesis netlist of r02, ``check-floorplan`` to be run
    * - R14
      - In the R0 orientation the read data pins sit at the bottom of each macro, 25 to 34 um from a window above the
        row, and the hold buffers of the SRAM inputs have no room in the blocked channels.
      - minor
      - Macros in MX with the read data at the top. Sample windows and hold buffers at the channel mouths.
-     - ``check-floorplan`` (orientation), ``signoff timing`` (read path at SS, hold at FF)
+     - ``check-floorplan`` (orientation), ``signoff slack`` (read path at SS, hold at FF)
      - to be run
    * - R15
      - An even tap count has no centre tap, so the fast-axis offset was undefined at 2 and 4 taps.
@@ -150,14 +156,14 @@ pass. No bench run or flow check has run yet.
      - The offset is ``floor((FD_TAPS - 1) / 2)``.
      - ``StreamTest.test_unit_centre_tap_aligns_axes_r15``, ``CaseTest.test_every_tap_count`` (2 to 5 taps),
        ``+test=taps`` at the chosen count with a unit centre tap
-     - model tests pass, bench to be run
+     - passes
    * - R16
      - An LFSR seeded or reset to all zeros stays there.
      - minor
      - A zero seed is replaced by 0xACE1 for drift and 0x5EED for phase.
      - ``LfsrTest.test_zero_seed_replaced_r16``, ``test_zero_seed_run_r16``, ``+test=registers`` (seed 0 written
        and committed)
-     - model tests pass, bench to be run
+     - passes
    * - S1
      - A commit is pending with the stream running, and an APB reset clears the request and the shadow registers on
        one ``apb_clk`` edge. The core's synchronizer still shows the request high for about two core cycles, and if a
@@ -167,7 +173,7 @@ pass. No bench run or flow check has run yet.
      - The APB reset clears the request at its first ``apb_clk`` edge and the shadow registers one edge later, so the
        core loads settled values or none. The minimum APB reset of four ``apb_clk`` periods includes this.
      - ``+test=apb_reset`` (reset in each cycle around a commit crossing, output checked against the model)
-     - to be run
+     - passes
    * - S2
      - The core acts on a commit and raises the acknowledge. A core reset of the first planned length (about 4 ns)
        follows before the APB side has dropped the request. The reset clears the acknowledge, and at the next
@@ -178,7 +184,7 @@ pass. No bench run or flow check has run yet.
        leaves reset.
      - ``+test=core_reset`` (minimum-length reset right after a commit acts, the core stays on the defaults),
        ``+test=both_resets``
-     - to be run
+     - passes
    * - S3
      - The source sends pairs from the first cycle after ``core_rst_n`` rises. The internal reset lasts two or three
        more cycles, depending on how the synchronizer resolves, so a varying number of pairs is lost and every later
@@ -189,7 +195,7 @@ pass. No bench run or flow check has run yet.
        fifth edge is accepted in both outcomes. The same count applies to ``apb_psel`` after an APB reset.
      - ``+test=core_reset`` and ``+test=both_resets`` (first pair at the fifth edge, with the release just before
        and just after a ``core_clk`` edge)
-     - to be run
+     - passes
    * - S4
      - At ``FD_TAPS`` 3 and zero delay, ten trailing pairs leave sample ``2n + 1`` of the last pair ``n`` inside the
        block, because the fast-axis offset puts it in output pair ``n + 1``. At a delay of 509 the full response
@@ -199,7 +205,7 @@ pass. No bench run or flow check has run yet.
        integration notes.
      - ``CaseTest.test_trailing_count_is_exact``, ``test_trailing_full_response``, ``+test=trailing`` (a burst
        that ends with exactly that count, full response checked)
-     - model tests pass, bench to be run
+     - passes
    * - S5
      - At ``FD_TAPS`` 3 with the Y delay changing from 0 to 100 at pair ``n``, the two FIR outputs need four
        consecutive samples, and the word read holds three. The fourth comes from the window filled at the old delay,
@@ -210,4 +216,4 @@ pass. No bench run or flow check has run yet.
        window and the fast-axis offset still hold pairs read before the change. The model works the same way.
      - ``DelayLineTest.test_delay_change_one_pointer_r4``, ``+test=delays`` (delay change in traffic against the
        model)
-     - model tests pass, bench to be run
+     - passes

@@ -2,8 +2,8 @@ eldfell-pce integration notes
 =============================
 
 eldfell-pce is a flat ASAP7 macro that sits between the pattern source and the DAC serializers. The chip carries two
-instances, one for each link direction. These notes give what you need to place and connect the macro. The function is given in *eldfell-pce specification* and the ports and
-registers in *eldfell-pce ports and registers*.
+instances, one for each link direction. These notes give what you need to place and connect the macro. The function
+is given in *eldfell-pce specification* and the ports and registers in *eldfell-pce ports and registers*.
 
 Clocks
 ------
@@ -26,8 +26,8 @@ Clocks
      - Asynchronous to ``core_clk``, same uncertainty.
 
 The port budgets count from the mean clock arrival at the macro's port registers, which are all on ungated branches
-within 30 ps of that mean. Inputs on ``din`` may arrive up to 355 ps after the clock edge, and outputs on ``dout`` have
-400 ps outside the macro. APB signals have 5 ns in and out. Scan shift runs at 100 MHz on both clocks with
+within 30 ps of that mean. Inputs on ``din`` may arrive up to 355 ps after the clock edge, and outputs on ``dout``
+have 400 ps outside the macro. APB signals have 5 ns in and out. Scan shift runs at 100 MHz on both clocks with
 ``scan_en`` high, and the capture cycle uses the func constraints.
 
 Resets
@@ -53,7 +53,7 @@ inside the macro, and both clocks must run throughout either reset.
 A core reset clears the stream and the impairment state and puts the core back on the default configuration. Pairs
 presented while it is low are ignored. An APB reset returns the registers to their defaults and leaves the stream
 running on the configuration last committed. The APB master must be reset with ``apb_rst_n``, because the macro
-abandons a transfer in progress. In shift mode both resets are held inactive.
+drops a write that is in progress when the reset starts. In shift mode both resets are held inactive.
 
 Sample stream
 -------------
@@ -62,9 +62,10 @@ The source may present a pair in any cycle and leave gaps of any length. The blo
 only on accepted pairs, so its output depends on the pair sequence alone.
 
 On an unbroken stream with zero programmed delay a sample takes 12 ``core_clk`` cycles from ``din_data`` to
-``dout_data``, or 13 when the fast-axis offset moves it into the next output pair. With ``FD_TAPS`` at 3 the latency
-you should plan for is 13 cycles. Because nothing moves without a new pair, output pair ``n`` leaves only once input
-pair ``n + 10`` has arrived.
+``dout_data``, or 13 when the fast-axis offset moves it into the next output pair. The block is built with
+``FD_TAPS`` 4, so sample 0 takes 12 cycles and sample 1 takes 13. Plan for 13 cycles, which is also what the
+bench measures. Because nothing moves without a new pair, output pair ``n`` leaves only once input pair ``n + 10``
+has arrived.
 
 If you need the full response of the last useful pair of a burst, follow it with
 
@@ -72,17 +73,17 @@ If you need the full response of the last useful pair of a burst, follow it with
 
     10 + floor((D + FD_TAPS) / 2)
 
-more pairs, where ``D`` is the larger of ``DELAY_X`` and ``DELAY_Y``. That is 11 pairs at zero delay and 266 at the
-largest delay of 509 samples, with three taps. The values of the trailing pairs do not matter for the pairs before
-them.
+more pairs, where ``D`` is the larger of ``DELAY_X`` and ``DELAY_Y``. With the four taps of the block that is 12
+pairs at zero delay and 266 at the largest delay of 509 samples. The values of the trailing pairs do not matter for
+the pairs before them.
 
 Configuration
 -------------
 
-Out of a core reset the block runs on the defaults, which pass every sample unchanged, delayed by the centre-tap
-index ``floor((FD_TAPS - 1) / 2)`` samples. To configure it, you write the shadow registers over APB, write 1 to
-``CTRL.COMMIT`` and wait for ``STATUS.PENDING`` to read 0. The core loads the whole configuration at one
-matrix-period boundary, so a commit takes effect only while pairs arrive.
+Out of a core reset the block runs on the defaults, which pass every sample unchanged, delayed by the centre-tap index
+``floor((FD_TAPS - 1) / 2)``, which is one sample at four taps. To configure it, you write the shadow registers over
+APB, write 1 to ``CTRL.COMMIT`` and wait for ``STATUS.PENDING`` to read 0. The core loads the whole configuration at
+one matrix-period boundary, so a commit takes effect only while pairs arrive.
 
 Physical integration
 --------------------
@@ -90,8 +91,9 @@ Physical integration
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The outline is a rectangle of about 1.5:1, long sides north and south, near 141 x 94 um. Its exact size is set by
-the first synthesis and fixed at RTL freeze, which has not been declared, so plan with the LEF of the latest run.
+The outline is a rectangle of about 1.5:1, long sides north and south. In run r02 the die is 149.31 x 100.17 um,
+with a core of 147.150 x 98.010 um and a margin of 1.08 um. The flow sizes the outline from the synthesized area of
+each run, and it is fixed only at RTL freeze, which has not been declared. Plan with the LEF of the latest run.
 
 .. list-table::
    :header-rows: 1
@@ -115,28 +117,32 @@ the first synthesis and fixed at RTL freeze, which has not been declared, so pla
        the SRAM row
 
 Place the macro with the pattern source on its west side and the serializer path on its east side. The SRAM row
-lies flush with the south edge in the east half, so no pin is there.
+lies flush with the south edge of the core from x = 74.682 um to x = 132.314 um, so no pin is there.
 
 Routing over the macro
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The macro routes its signals on M1 to M7 and uses M8 and M9 for its power grid. Top-level buses may cross it on M7
-only, in the reserved stripes. The stripes repeat every 7.68 um (120 M7 tracks), and stripe ``i`` covers
-``x = 7.68 i + 2.56`` um to ``x = 7.68 i + 5.12`` um from the west edge, over the full height. That is 40 tracks
-each, 18 stripes at a width of 141 um, and one third of the M7 tracks. The LEF leaves these stripes free of
-obstruction on M7 and obstructs the rest of M1 to M8.
+only, in the reserved stripes. In run r02 there are 16 vertical stripes of 49 M7 tracks, one every 145 tracks
+(9.28 um), centred in the die. Stripe ``i`` (0 to 15) covers ``x = 3.456 + 9.28 i`` um to ``x = 6.560 + 9.28 i`` um
+from the west edge of the die, over the full height. That is 784 of the 2,333 M7 tracks (33.6%). The flow blocks
+the stripes for the macro's M7 wires and its V6 and V7 vias, and the macro's M7 power straps sit in the parts
+between them. The stripes follow the die width, so they move if the outline changes before RTL freeze. The LEF must
+leave these stripes free of obstruction on M7 and obstruct the rest of M1 to M8.
 
 Power
 ~~~~~
 
-The supply pins ``VDD`` and ``VSS`` are the M9 straps of the macro's mesh. Connect the chip grid to them from above.
-The macro's static drop limit is 2% of the supply on each net, measured from its M9 pins, with 4 mW assumed for each
-of the four SRAMs. Your grid's drop down to those pins adds to it, so budget the chip's share separately.
+The supply pins ``VDD`` and ``VSS`` are the M9 straps of the macro's mesh. They are vertical, 1.6 um wide and repeat
+every 10.8 um. Connect the chip grid to them from above. The macro's static drop limit is 2% of the supply on each
+net, measured from its M9 pins, with 4 mW assumed for each of the four SRAMs. Your grid's drop down to those pins adds
+to it, so budget the chip's share separately.
 
 Hand-off views
 --------------
 
-The Makefile builds these views.
+The Makefile builds these views from the routed database. They have not been built yet, because detailed routing
+has no result yet.
 
 .. list-table::
    :header-rows: 1

@@ -111,13 +111,13 @@ registers. Every port is driven by a ``BUFx2_ASAP7_75t_L`` and loaded with 10 fF
      - 9
      - ``core_clk`` (7:0), ``apb_clk`` (8)
      - south
-     - input 0 to 5 ns in shift
+     - input 0 to 4 ns in shift, 0 to 355 ps in func
    * - ``scan_out``
      - out
      - 9
      - ``core_clk`` (7:0), ``apb_clk`` (8)
      - south
-     - output 0 to 5 ns in shift
+     - output 0 to 4 ns in shift, 0 to 400 ps in func
 
 All sampling is on rising edges. ``scan_out`` is tied low and ``scan_in`` is unused until the chains are stitched
 after synthesis. The supply pins ``VDD`` and ``VSS`` are on M9.
@@ -172,8 +172,10 @@ the last pair while ``dout_valid`` is 0. Both are 0 after a core reset until the
 Output pair ``n`` leaves once input pair ``n + 10`` has arrived, so the first ten accepted pairs after a core reset
 produce no output, and once they have arrived ``dout_valid`` repeats ``din_valid`` two cycles later. On an unbroken
 stream with zero delay a sample takes 12 cycles from ``din_data`` to ``dout_data``, or 13 when the fast-axis offset
-moves it into the next output pair. The full response of the last useful input pair needs
-``10 + floor((D + FD_TAPS) / 2)`` pairs after it, where ``D`` is the larger of ``DELAY_X`` and ``DELAY_Y``.
+moves it into the next output pair. At the built ``FD_TAPS`` of 4 that is 12 cycles for sample 0 and 13 for
+sample 1. The full response of the last useful input pair needs ``10 + floor((D + FD_TAPS) / 2)`` pairs after it,
+where ``D`` is the larger of ``DELAY_X`` and ``DELAY_Y``. At four taps that is 12 pairs at zero delay and 266 at a
+delay of 509.
 
 APB
 ---
@@ -182,7 +184,8 @@ Transfer
 ~~~~~~~~
 
 The slave follows APB3 with 32-bit registers, a byte address on ``apb_paddr[11:0]``, zero wait states and registered
-outputs. Every transfer takes exactly two ``apb_clk`` cycles.
+outputs. Every transfer takes exactly two ``apb_clk`` cycles. After ``apb_rst_n`` rises, ``apb_psel`` must stay low
+for the first four ``apb_clk`` edges.
 
 .. list-table::
    :header-rows: 1
@@ -255,12 +258,13 @@ zero-extended.
      - ``ID``
      - RO
      - 0x50430100 + ``FD_TAPS``
-     - 31:0 identifier, 0x50430103 at ``FD_TAPS`` 3
+     - 31:0 identifier, 0x50430104 at the built ``FD_TAPS`` of 4
    * - 0x004
      - ``CTRL``
      - WO
      - 0
-     - 0 ``COMMIT``, write 1 to request a commit. Reads as 0. A write of 0 does nothing.
+     - 0 ``COMMIT``, write 1 to request a commit. Reads as 0. A write of 0 returns OKAY and changes nothing, even
+       while ``PENDING`` or ``CORE_RESET`` is 1.
    * - 0x008
      - ``STATUS``
      - RO
@@ -312,8 +316,8 @@ zero-extended.
      - 0x400 for ``k = C``, else 0
      - 11:0 FIR tap ``k``, Q2.10, for ``k`` from 0 to ``FD_TAPS - 1``
 
-``C = floor((FD_TAPS - 1) / 2)``, so at ``FD_TAPS`` 3 the reset taps are 0, 0x400 and 0. Every other offset is
-unmapped.
+``C = floor((FD_TAPS - 1) / 2)``. The block is built with ``FD_TAPS`` 4, so ``C`` is 1 and the reset taps are
+``TAP0`` 0, ``TAP1`` 0x400, ``TAP2`` 0 and ``TAP3`` 0. Every other offset is unmapped, ``TAP4`` included.
 
 .. list-table:: STATUS fields
    :header-rows: 1
@@ -360,6 +364,8 @@ reset share a register or a memory. The outcome is defined in every case below.
      - PSLVERR, nothing changes.
    * - A second commit while ``PENDING`` is 1
      - PSLVERR, nothing changes. The first commit goes on.
+   * - A write of 0 to ``CTRL`` while ``PENDING`` is 1
+     - OKAY, nothing changes. The pending commit goes on.
    * - A read of a shadow register while ``PENDING`` is 1
      - Served. It returns the value being committed.
    * - ``PENDING`` falls between the setup and access phase of a write
@@ -376,8 +382,9 @@ reset share a register or a memory. The outcome is defined in every case below.
        may not show its ``R``.
    * - An APB reset while a commit is pending
      - The commit acts with the values written before the reset, or not at all, never with default or mixed values.
-       After the reset ``PENDING`` and ``COMMIT_INDEX`` read 0 and the shadow registers hold their defaults. If the
-       commit acted and was the first since the core reset, ``DEFAULTS`` reads 0.
+       After the reset ``PENDING`` reads 0 and the shadow registers hold their defaults. ``COMMIT_INDEX`` reads 0,
+       except that it may take the ``R`` of a commit that acted during the reset in the first ``apb_clk`` cycles
+       after the reset ends. If the commit acted and was the first since the core reset, ``DEFAULTS`` reads 0.
    * - Both resets while a commit is pending
      - The commit is cancelled or discarded. The core comes out on the defaults with ``DEFAULTS`` at 1, no commit
        pending and the shadow registers at their defaults.
@@ -391,9 +398,11 @@ reset share a register or a memory. The outcome is defined in every case below.
      - The pairs sampled before ``core_rst_n`` falls form the segment, and the output pairs they complete are sent,
        the last no later than the first ``core_clk`` edge after the fall. Later pairs are discarded. A segment of
        ``N`` pairs gives ``max(0, N - 10)`` output pairs.
-   * - A transfer in progress when ``apb_rst_n`` falls
-     - Abandoned. A write whose access phase has not ended takes no effect, and ``apb_pready`` stays low. The APB
-       master must be reset with ``apb_rst_n``.
+   * - A transfer whose access phase ends at the first ``apb_clk`` edge of an APB reset
+     - Completes with ``apb_pready`` 1, but a write is dropped and changes nothing.
+   * - A transfer whose access phase would end later in an APB reset
+     - Abandoned. ``apb_pready`` stays low and a write takes no effect. The APB master must be reset with
+       ``apb_rst_n``.
 
 After each reset
 ----------------
@@ -418,8 +427,9 @@ After each reset
    * - APB
      - an APB transfer whose setup phase is sampled at the fifth ``apb_clk`` edge after ``apb_rst_n`` rises,
        ``apb_psel`` low at the first four
-     - Served with every register at its reset value, ``PENDING`` 0 and ``COMMIT_INDEX`` 0. A commit is accepted
-       unless the core is in reset. The sample stream is not disturbed by the APB reset.
+     - Served with every register at its reset value and ``PENDING`` 0. ``COMMIT_INDEX`` reads 0, or the ``R`` of
+       a commit that acted during the reset. A commit is accepted unless the core is in reset. The sample stream is
+       not disturbed by the APB reset.
    * - both
      - both of the above
      - As above, with the core on the defaults.

@@ -36,8 +36,8 @@ increment and an LFSR random walk. The coefficient unit maps the quaternion and 
 which both lanes start to use on the same pair.
 
 The block advances only when a pair arrives. Every pipeline register after the input register, and every piece of
-impairment state, is enabled by the registered input valid, so the output stream depends on the input pair sequence alone and
-never on the gaps between pairs.
+impairment state, is enabled by the registered input valid, so the output stream depends on the input pair sequence
+alone and never on the gaps between pairs.
 
 .. list-table:: Modules
    :header-rows: 1
@@ -113,7 +113,10 @@ intermediate values. The following functions are used.
      - the 4-bit field ``b`` read as a signed value (-8 to 7)
 
 The parameter ``FD_TAPS`` (2 to 5) sets the number of FIR taps. ``C = floor((FD_TAPS - 1) / 2)`` is the centre-tap
-index, so ``C`` is 0, 1, 1 and 2 for 2, 3, 4 and 5 taps.
+index, so ``C`` is 0, 1, 1 and 2 for 2, 3, 4 and 5 taps. The block is built with ``FD_TAPS`` 4 and therefore
+``C = 1``. The tap count was chosen after trial synthesis at three and four taps as the one that comes nearest
+50,000 placed cells (47,993 at three taps in run r01, 50,818 at four in run r02). Throughput is the same at every
+tap count.
 
 Pipeline
 --------
@@ -122,10 +125,11 @@ Pairs and adv
 ~~~~~~~~~~~~~
 
 The input register S0 loads ``din_data`` and ``din_valid`` at every ``core_clk`` edge. ``adv`` is the registered
-``din_valid``, forced to 0 while the core is in reset. It is kept as several registered replicas, one for each
-region, which synthesis must not merge. An edge at which ``adv`` is 1 is an adv edge. Every register from S1 on
-except ``dout_valid``, and all impairment state, change only at adv edges. Their clock gates are enabled by the nearest ``adv`` replica OR the
-local reset copy. The output register is a port register and is never gated, so it uses a multiplexer enable.
+``din_valid``, forced to 0 while the core is in reset. It is kept as several registered replicas, one for each region,
+which synthesis must not merge. An edge at which ``adv`` is 1 is an adv edge. Every register from S1 on except
+``dout_valid``, and all impairment state, change only at adv edges. Their clock gates are enabled by the nearest
+``adv`` replica OR the local reset copy. The output register is a port register and is never gated, so it uses a
+multiplexer enable.
 
 Pairs are numbered from 0 since the last core reset, and ``E_n`` is the adv edge at which pair ``n`` moves from S0
 into S1. Pair ``n`` enters stage ``Sj`` at ``E_(n+j-1)``.
@@ -188,11 +192,12 @@ Stages
 Latency
 ~~~~~~~
 
-Latency is counted in ``core_clk`` cycles from the cycle in which a sample is at ``din_data`` to the cycle in which
-it is at ``dout_data``, on an unbroken stream with zero programmed delay and a unit centre tap. It is 12 cycles. A
-sample that the offset ``C`` moves into the next output pair takes 13 (with ``C = 1``, sample 1 of pair ``n-1``
-leaves as sample 0 of output pair ``n``). The largest latency is 12 at ``FD_TAPS`` 2 and 13 at 3 to 5, within the
-16 cycles allowed. With gaps in the input the latency in cycles grows, and only the n+10 rule holds.
+Latency is counted in ``core_clk`` cycles from the cycle in which a sample is at ``din_data`` to the cycle in which it
+is at ``dout_data``, on an unbroken stream with zero programmed delay and a unit centre tap. It is 12 cycles. A sample
+that the offset ``C`` moves into the next output pair takes 13 (with ``C = 1``, sample 1 of pair ``n-1`` leaves as
+sample 0 of output pair ``n``). The largest latency is 12 at ``FD_TAPS`` 2 and 13 at 3 to 5, within the 16 cycles
+allowed. At the built four taps sample 0 takes 12 cycles and sample 1 takes 13. With gaps in the input the latency in
+cycles grows, and only the n+10 rule holds.
 
 Trailing pairs
 ~~~~~~~~~~~~~~
@@ -206,8 +211,8 @@ To get the full response of the last useful input pair ``n``, the source must fo
 more pairs, where ``D`` is the larger of ``DELAY_X`` and ``DELAY_Y``. The last sample of pair ``n`` is
 ``2n + 1``. On Y it reaches output sample ``2n + 1 + D + FD_TAPS - 1`` at the latest, and on X it reaches
 ``2n + 1 + D + C``, which is never later. That output sample lies in output pair ``n + floor((D + FD_TAPS) / 2)``,
-which leaves when input pair ``n + floor((D + FD_TAPS) / 2) + 10`` arrives. At ``D = 0`` and ``FD_TAPS = 3`` this
-is 11 pairs, and at ``D = 509`` it is 266.
+which leaves when input pair ``n + floor((D + FD_TAPS) / 2) + 10`` arrives. With the built four taps this is 12
+pairs at ``D = 0`` and 266 at ``D = 509``.
 
 Matrix periods and impairment state
 -----------------------------------
@@ -506,8 +511,9 @@ Since the fields are used at different depths, they start on different pairs.
      - the LFSR load at ``E_(R-1)``
      - matrix ``M_(R/8+2)``, which rotates input pairs from ``R + 16``
 
-Output pair ``p`` is built from delay-line output pairs ``P_p``, ``P_(p-1)`` and ``P_(p-2)``, which hold the
-rotated samples ``2p - 4 - D`` to ``2p + 1 - D``, each with the delay in force when its pair was read. The pair counter is 32 bits and wraps, and so does ``R``.
+Output pair ``p`` is built from delay-line output pairs ``P_p``, ``P_(p-1)`` and ``P_(p-2)``, which hold the rotated
+samples ``2p - 4 - D`` to ``2p + 1 - D``, each with the delay in force when its pair was read. The pair counter is 32
+bits and wraps, and so does ``R``.
 
 Resets
 ------
@@ -632,7 +638,8 @@ No port accepts a transfer while the logic behind it is in reset.
    * - ``din_valid``, ``din_data``
      - ``adv`` is forced to 0, so no pair is accepted during a core reset
    * - APB
-     - ``apb_pready`` is held low and no write takes effect during an APB reset
+     - no write takes effect at or after the first ``apb_clk`` edge of an APB reset, and ``apb_pready`` is 0 from
+       that edge until the reset ends
    * - ``CTRL.COMMIT``
      - returns PSLVERR while the APB side sees the core in reset
 
@@ -673,7 +680,8 @@ Clocks and timing budget
 runs at 10 ns with the same uncertainty and is asynchronous to ``core_clk``. Setup is met at SS (0.63 V, 100 C) with
 maximum RC and hold at SS and at FF with minimum RC, in every mode, with 5% OCV early and late on cells and nets. The
 SRAM has a typical view only, so its instances carry a 10% derate and every figure that rests on them is an
-estimate. LVT is the main flavour, SLVT is used on at most 25% of cells, and RVT is free.
+estimate. LVT is the main flavour. Timing repair may also use SLVT, which is held to at most 25% of cells (the
+clock tree run r03 used 3 SLVT cells).
 
 Budget
 ~~~~~~
@@ -783,35 +791,85 @@ Outline
 ~~~~~~~
 
 The outline is a rectangle of about 1.5:1 with its long sides north and south, at 54% starting utilization of cells
-and SRAMs together. Each SRAM is 8.36 x 33.6 um (280.9 um2), 1,124 um2 for the four. With ``A_cells`` the placed
-cell area of the first synthesis, the core area and sides are as follows.
+and SRAMs together. The floorplan stage of the flow sizes it from the synthesized netlist of each run. With
+``A_cells`` the synthesized cell area and ``A_macros`` the area of the four SRAMs (8.36 x 33.6 um each), the core
+area and sides are as follows.
 
 ::
 
-    A = (A_cells + 1,124 um2) / 0.54
-    W = sqrt(1.5 * A)       H = W / 1.5
+    A = (A_cells + A_macros) / 0.54
+    W = sqrt(1.5 * A)       H = A / W
 
-With about 6,000 um2 of cells (about 50,000 placed cells) this gives 13,193 um2, so the core is near 141 x 94 um, 348
-rows of 0.27 um. The cell area, the ``FD_TAPS`` choice and therefore the outline are set by the first synthesis.
-``FD_TAPS`` is 3 until then, and it is chosen from 2 to 5 to come nearest 50,000 placed cells, with throughput
-unchanged. The figures and the run that sets them are recorded in runs/. The outline is fixed at RTL freeze, which
-has not been declared.
+``W`` is then rounded to whole 0.054 um sites and ``H`` to whole 0.27 um rows. A margin of 1.08 um on every side
+gives the die. The margin keeps the rows on the M2 rail grid and the pins of the mirrored SRAMs on their M4 tracks.
+
+.. list-table:: Outline as built in run r02
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Value
+   * - Synthesized cell area ``A_cells``
+     - 6,673.1 um2
+   * - SRAM area ``A_macros``
+     - 1,123.6 um2
+   * - ``A``, ``W`` and ``H`` before rounding
+     - 14,438 um2, 147.17 um, 98.11 um
+   * - Core
+     - 147.150 x 98.010 um, 363 rows
+   * - Utilization of the core
+     - 54.1%
+   * - Die
+     - 149.31 x 100.17 um
+
+The outline follows the synthesized area until RTL freeze, which has not been declared, so these figures are not
+final. Every position below is given for this outline and is measured from the south-west corner of the die.
 
 SRAM row and pin channels
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The four SRAMs stand in one row along the south edge, flush with it, in the order X0, X1, Y0, Y1 from the west. Each
-is in orientation MX, so its pins face west with the read data at the top, next to the sample window. Every pin is an
-M4 stub on the west edge of the macro, 144 nm apart, and the macro blocks M1 to M4 over its whole area.
+The four SRAMs stand in one row along the south edge of the core, flush with it at y = 1.08 um, in the order X0, X1,
+Y0, Y1 from the west. Each is in orientation MX, so its pins face west with the read data at the top, next to the
+sample window. Every pin is an M4 stub on the west edge of the macro, 144 nm apart, and the macro blocks M1 to M4
+over its whole area.
 
-Each macro has a placement-blocked pin channel on its west side. At the mouth of a channel the design uses 140 nets:
-60 read data, 60 write data, 14 address bits, two enables, two clocks, one tie-low net for write data bits 63:60 and
-one tie-high net for the 64 write mask bits. The four unused read data bits stay open. A channel 6 um wide holds 166
-vertical M3 tracks and 125 vertical M5 tracks, 291 in all, so the nets take 48% of them and leave the rest for vias,
-jogs and the M5 power straps. The hold buffers of the SRAM inputs sit at the channel mouth, outside the blockage.
+Each macro has a placement-blocked pin channel of 6.048 um on its west side. At the mouth of a channel the design
+uses 140 nets: 60 read data, 60 write data, 14 address bits, two enables, two clocks, one tie-low net for write data
+bits 63:60 and one tie-high net for the 64 write mask bits. The four unused read data bits stay open. A channel
+holds 168 vertical M3 tracks and 126 vertical M5 tracks, 294 in all, so the nets take 48% of them and leave the rest
+for vias, jogs and the M5 power straps. The hold buffers of the SRAM inputs sit at the channel mouth, outside the
+blockage.
 
-The row is 4 x (8.36 + 6) = 57.4 um long. It starts at the middle of the south edge and runs east, which leaves the
-west half free for the rotator lanes and about 13 um at the east end for the output strip at the 141 um width.
+The row starts at the middle of the core with the channel of X0 and runs east. Each channel and macro take
+6.048 + 8.36 = 14.408 um, so the row is 57.632 um long.
+
+.. list-table:: SRAM row as built in run r02
+   :header-rows: 1
+   :widths: 12 46 21 21
+
+   * - Macro
+     - Instance
+     - Channel from x, um
+     - Macro at x, um
+   * - X0
+     - ``delay_line_x.memory_lower.memory``
+     - 74.682
+     - 80.730
+   * - X1
+     - ``delay_line_x.memory_upper.memory``
+     - 89.090
+     - 95.138
+   * - Y0
+     - ``delay_line_y.memory_lower.memory``
+     - 103.498
+     - 109.546
+   * - Y1
+     - ``delay_line_y.memory_upper.memory``
+     - 117.906
+     - 123.954
+
+The row ends at x = 132.314 um. That leaves the west half free for the rotator lanes and 15.9 um at the east end of
+the core for the output strip.
 
 Regions
 ~~~~~~~
@@ -829,8 +887,8 @@ Regions
    * - ``pce_coef``, ``pce_drift``, ``pce_phase``, active matrix
      - horizontal band between the lanes, so the matrix bus reaches both lanes over half the lane height
    * - SRAMs
-     - one row of four along the south edge from its middle eastwards, X0 X1 Y0 Y1, orientation MX, each with a 6 um
-       pin channel on its west side
+     - one row of four along the south edge from its middle eastwards, X0 X1 Y0 Y1, orientation MX, each with a
+       6.048 um pin channel on its west side
    * - Delay-line control, sample windows, FIR, output saturation
      - above the SRAM row, the sample windows at the channel mouths, the FIR directly above Y0 and Y1
    * - Output registers
@@ -847,35 +905,49 @@ Routing layers and the M7 reservation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Signals use M1 to M7. M8 and M9 carry power only. One third of the M7 tracks are kept free of the block's wires and
-vias for top-level buses that cross the block. M7 runs vertically at a 64 nm pitch, so the reservation is a set of
-vertical stripes that repeat every 120 tracks (7.68 um, also 96 M8 and M9 pitches of 80 nm). Stripe ``i`` covers the
-40 tracks from ``x = 7.68 i + 2.56`` um to ``x = 7.68 i + 5.12`` um, measured from the west edge, and runs the full
-height. Every stripe that fits wholly inside the outline is reserved. At 141 um that is 18 stripes with 720 of the
-2,203 M7 tracks, 32.7%.
+vias for top-level buses that cross the block. M7 runs vertically at a 64 nm pitch, and the die of 149.31 um holds
+2,333 M7 tracks. The floorplan stage divides them into vertical stripes of whole tracks with a repeat near 9.6 um.
+
+::
+
+    stripes = round(149.31 um / 9.6 um)      = 16
+    period  = floor(2,333 / 16)               = 145 tracks (9.28 um)
+    width   = ceil(2,333 / (3 * 16))          = 49 tracks
+
+The 16 periods are centred in the die and each stripe is centred in its period. Stripe ``i`` (0 to 15) covers
+``x = 3.456 + 9.28 i`` um to ``x = 6.560 + 9.28 i`` um and runs the full height of the die. The stripes hold 784 of
+the 2,333 tracks (33.6%). Each stripe is blocked for M7 wires and for the V6 and V7 vias below and above it. The
+period is also 116 pitches of the 80 nm M8 and M9 tracks. The stripes follow the die width, so they can still move
+until the outline is fixed.
 
 Power grid
 ~~~~~~~~~~
 
-.. list-table::
+.. list-table:: Power grid as built
    :header-rows: 1
-   :widths: 20 80
+   :widths: 12 88
 
    * - Layer
      - Use
    * - M1, M2
-     - rails along the cell rows
-   * - M5, M6
-     - straps, vertical on M5 and horizontal on M6. The M5 straps cross the SRAMs and reach their M4 supply bars.
+     - rails along the cell rows, at a 0.54 um pitch
+   * - M5
+     - vertical straps 0.12 um wide at a 5.4 um pitch. They cross the SRAMs and reach their M4 supply pins.
+   * - M6
+     - horizontal straps 0.288 um wide at a 5.4 um pitch
    * - M7
-     - straps and via landings only in the two thirds of each 7.68 um repeat that the block keeps
-   * - M8, M9
-     - mesh, horizontal on M8 and vertical on M9. The block's ``VDD`` and ``VSS`` pins are the M9 straps.
+     - one ``VDD`` and one ``VSS`` strap (0.544 um wide) in the middle of each part that the block keeps, with
+       their via landings. The pairs repeat every 9.280 um from 7.976 um east of the core's west edge.
+   * - M8
+     - horizontal straps 1.6 um wide at a 10.8 um pitch
+   * - M9
+     - vertical straps 1.6 um wide at a 10.8 um pitch. They are the block's ``VDD`` and ``VSS`` pins.
 
 M6 and M8 both run horizontally, so every connection down from M8 needs M7 metal. That is why M7 carries straps and
-via landings, and why they stay out of the reserved stripes. The static drop limit is 2% of the supply on each of
-``VDD`` and ``VSS``, measured from the M9 pins at the workload's power, with 4 mW assumed for each SRAM (16 mW for the
-four). The chip's own grid adds its drop above the pins, so the 2% is this block's share. Strap widths and pitches
-are set in the grid script and checked by the grid and IR runs.
+via landings, and why they stay out of the reserved stripes. The grid stage stops with an error if any supply shape
+lies in a reserved stripe. The static drop limit is 2% of the supply on each of ``VDD`` and ``VSS``, measured from
+the M9 pins at the workload's power, with 4 mW assumed for each SRAM (16 mW for the four). The chip's own grid adds
+its drop above the pins, so the 2% is this block's share.
 
 Clock tree
 ~~~~~~~~~~
@@ -883,3 +955,48 @@ Clock tree
 The ``core_clk`` tree starts at the pin near the middle of the south edge. Clock gates sit with the register groups
 they gate, one for each stage in each region, and their enables come from the nearest ``adv`` replica. The SRAM
 clock pins hang on the register tree, not on a separate macro tree. The port registers are on ungated branches.
+
+Verification
+------------
+
+The block is verified against a bit-exact Python model of this specification in ``model/``. The model's case
+generator writes the input pairs, the events and the expected output pairs of every bench case into ``tests/cases/``
+at the built tap count. The self-checking testbench in ``tb/`` drives the stream with gaps of every length, including
+none, applies commits and resets as the events say, and compares every output pair with the model. Its sustained
+workload run prints ``FIGURE gsps_per_pol`` and ``FIGURE latency_cycles``. *eldfell-pce design review* names the
+run or test that covers each hazard of the design.
+
+Sign-off is the installed ``signoff`` command, configured in ``signoff/eldfell_pce.toml``. The project's own checks
+cover the rest: the floorplan check (``make check-floorplan``) on the placed and the routed database, a scan shift
+simulation through every chain, and a short four-state simulation in which no control output is unknown after
+reset. The block is one flat level with no hardened levels below it, so timing across a hierarchy does not apply.
+
+.. list-table:: Results so far
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Check
+     - Result
+   * - Bench, eleven runs (``signoff run --only lock,design,bench``)
+     - every run passes
+   * - Sustained workload (``+test=workload``)
+     - 2.2502 GS/s for each polarization, latency 13 cycles
+   * - Model tests
+     - 42 pass
+   * - Coverage
+     - 97.7% of lines, 97.4% of branches
+   * - Mutants
+     - 26 of 30 caught over all modules, 18 of 20 caught in the control logic
+   * - ``adv`` replicas in the synthesized netlist of run r02
+     - five (``adv_rotator``, ``adv_band``, ``adv_delay_x``, ``adv_delay_y``, ``adv_output``)
+   * - Placement, run r02
+     - setup met at SS with +14.9 ps
+   * - Clock tree after repair, run r03
+     - setup +2.3 ps at SS, hold +5.0 ps at FF
+   * - Global route after repair, run r04
+     - no overflow, setup +2.3 ps at SS, hold +5.0 ps at FF
+
+The timing figures rest on the typical-only SRAM view with its 10% derate, so they are estimates. These have no result
+yet: detailed routing, the sign-off timing, the ``signoff clocks`` check, the grid and IR checks, DRC, LVS, the scan
+shift simulation, the four-state simulation and the floorplan check on the real database (the M7 reservation, the
+count of ``adv`` replicas and the SRAM orientation).

@@ -1,0 +1,66 @@
+Runs
+====
+
+Each row is one run of the flow on the full design. Slack is in ps at the flow's own corners (setup at SS with
+maximum RC, hold at FF with minimum RC), with 5% OCV, the 10% SRAM derate and the clock uncertainty in. Before the
+clock tree the clocks are ideal. Area is the placed standard-cell area without taps and fill. A record of each run
+that decided something is beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - WNS setup
+     - TNS setup
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+     - Area um2
+     - Record
+   * - r01
+     - FD_TAPS 3
+     - placement
+     - +20.2
+     - 0
+     - -14.1 (ideal clock)
+     - not run
+     - not run
+     - 47,993
+     - 6,425
+     - ``r01_r02_tap_count.rst``
+   * - r02
+     - FD_TAPS 4
+     - placement
+     - +14.9
+     - 0
+     - -14.0 (ideal clock)
+     - not run
+     - not run
+     - 50,818
+     - 6,819
+     - ``r01_r02_tap_count.rst``
+   * - r03
+     - FD_TAPS 4
+     - clock tree, repaired
+     - +2.3
+     - 0
+     - +5.0
+     - not run
+     - not run
+     - 54,652
+     - 7,188
+     - ``r03_clock_tree.rst``
+   * - r04
+     - FD_TAPS 4
+     - global route, repaired
+     - +2.3
+     - 0
+     - +5.0
+     - 0
+     - not run
+     - see record
+     - see record
+     - ``r04_global_route.rst``
