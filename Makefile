@@ -1,0 +1,205 @@
+# eldfell-pce build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := place
+
+# Tools and paths
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+PYTHON_EXE ?= python3
+BUILD ?= build/flow
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+NETLIST := $(BUILD)/orfs/results/asap7/eldfell_pce/base/1_2_yosys.v
+OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
+SIGNOFF_CONFIG := signoff/eldfell_pce.toml
+export FLOW_HOME
+export FLOW_BUILD := $(BUILD)
+
+# The platform overwrites DONT_USE_CELLS, so the flow's list goes on make's command line.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_ROOT=$(CURDIR) \
+	WORK_HOME=$(abspath $(BUILD))/orfs RTL_FILES="$(abspath $(RTL_FILES))" NUM_CORES=$(NUM_CORES) \
+	YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+COMMON := flow/common.tcl flow/settings.tcl flow/gates.tcl constraints/eldfell_pce.func.sdc
+
+.PHONY: FORCE synth floorplan place cts route final views eco ci-flow early check-floorplan bench ci-signoff ci signoff clean model-test cases picture
+
+# Content stamps
+# A stage reruns only when the checksum of its inputs changed. The stamp is rewritten
+# only when it differs, so an unchanged input leaves the stage's output current.
+define stamp
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Run one OpenROAD stage and keep its log
+define stage
+	$(OPENROAD) flow/$(1).tcl 2>&1 | tee $(BUILD)/logs/$(1).log
+endef
+
+# Synthesis by ORFS
+$(BUILD)/synth.md5: $(RTL_FILES) flow/config.mk flow/synth_keep.tcl constraints/eldfell_pce.func.sdc FORCE
+	$(call stamp)
+
+$(NETLIST): $(BUILD)/synth.md5
+	$(ORFS) clean_synth
+	$(ORFS) synth 2>&1 | tee $(BUILD)/logs/synth.log
+
+synth: $(NETLIST)
+
+# Floorplan, scan flops and power grid
+$(BUILD)/2_1_floorplan.md5: $(NETLIST) flow/floorplan.tcl $(COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/2_1_floorplan.odb: $(BUILD)/2_1_floorplan.md5
+	NETLIST=$(NETLIST) $(call stage,floorplan)
+
+$(BUILD)/2_2_scan_swap.md5: $(BUILD)/2_1_floorplan.odb flow/scan_swap.tcl $(COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/2_2_scan_swap.odb: $(BUILD)/2_2_scan_swap.md5
+	$(call stage,scan_swap)
+
+$(BUILD)/2_3_pdn.md5: $(BUILD)/2_2_scan_swap.odb flow/pdn.tcl $(COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/2_3_pdn.odb: $(BUILD)/2_3_pdn.md5
+	$(call stage,pdn)
+
+floorplan: $(BUILD)/2_3_pdn.odb
+
+# Global placement and scan chains
+$(BUILD)/3_1_global_place.md5: $(BUILD)/2_3_pdn.odb flow/global_place.tcl $(COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/3_1_global_place.odb: $(BUILD)/3_1_global_place.md5
+	$(call stage,global_place)
+
+$(BUILD)/3_2_scan_stitch.md5: $(BUILD)/3_1_global_place.odb flow/scan_stitch.tcl $(COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/3_2_scan_stitch.odb: $(BUILD)/3_2_scan_stitch.md5
+	$(call stage,scan_stitch)
+
+ci-flow: $(BUILD)/3_2_scan_stitch.odb
+
+# Repair, Vt plan and detailed placement
+$(BUILD)/3_3_place.md5: $(BUILD)/3_2_scan_stitch.odb flow/place.tcl $(COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/3_3_place.odb: $(BUILD)/3_3_place.md5
+	$(call stage,place)
+
+place: $(BUILD)/3_3_place.odb
+
+# Clock tree
+$(BUILD)/4_cts.md5: $(BUILD)/3_3_place.odb flow/cts.tcl $(COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/4_cts.odb: $(BUILD)/4_cts.md5
+	$(call stage,cts)
+
+cts: $(BUILD)/4_cts.odb
+
+# Routing
+$(BUILD)/5_1_global_route.md5: $(BUILD)/4_cts.odb flow/global_route.tcl $(COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/5_1_global_route.odb: $(BUILD)/5_1_global_route.md5
+	$(call stage,global_route)
+
+$(BUILD)/5_2_route.md5: $(BUILD)/5_1_global_route.odb flow/detail_route.tcl $(COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/5_2_route.odb: $(BUILD)/5_2_route.md5
+	$(call stage,detail_route)
+
+route: $(BUILD)/5_2_route.odb
+
+# Final database and GDS
+$(BUILD)/6_final.md5: $(BUILD)/5_2_route.odb flow/final.tcl $(COMMON) FORCE
+	$(call stamp)
+
+$(BUILD)/6_final.odb: $(BUILD)/6_final.md5
+	$(call stage,final)
+
+# Stream the GDS with the platform's layer map, from the DEF's own folder
+# The technology file finds its LEFs relative to the DEF, so it is written beside it.
+$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(BUILD)/klayout_tech.lef
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		--output $(BUILD)/klayout.lyt --reference-dir $(abspath $(BUILD)) \
+		--lef-files $(abspath $(BUILD))/klayout_tech.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+		--map-files $(wildcard $(PLATFORM_DIR)/*map)
+	GDS_ALLOW_EMPTY=fakeregfile_128x64 klayout -zz -rd design_name=eldfell_pce -rd in_def=$(abspath $(BUILD))/6_final.def \
+		-rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+		-rd seal_file="" -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(BUILD))/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log
+
+final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
+
+# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
+views: final
+	mkdir -p $(BUILD)/views
+	VIEW_CORNER=slow $(call stage,views)
+	VIEW_CORNER=fast $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_fast.log
+	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef constraints/*.sdc $(BUILD)/views/
+
+# ECO on the routed database
+eco: $(BUILD)/6_final.odb
+	$(call stage,eco)
+
+# Checks
+CHECK_DB ?= $(BUILD)/3_2_scan_stitch.odb
+check-floorplan: $(CHECK_DB)
+	DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
+
+early: $(BUILD)/3_2_scan_stitch.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_2_scan_stitch.odb
+
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+
+# Continuous integration: the model tests, sign-off of the sources, the flow through global placement,
+# the early constraint check on that database and the floorplan check
+# Every step runs even after one fails, so that one run shows every failure.
+CI_STEPS := model-test ci-signoff ci-flow early check-floorplan
+ci:
+	@failed=""; \
+	for step in $(CI_STEPS); do \
+		echo "== make $$step"; \
+		start=$$(date +%s); \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+		echo "== make $$step took $$(( $$(date +%s) - start )) s"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make ci failed:$$failed"; exit 1; fi; \
+	echo "make ci passed"
+
+# Everything from a clean checkout, then the sign-off run and the project's checks
+signoff: final views eco
+	signoff run $(SIGNOFF_CONFIG)
+	$(MAKE) check-floorplan CHECK_DB=$(BUILD)/6_final.odb
+
+clean:
+	rm -rf $(BUILD) build/signoff/eldfell_pce build/signoff/eldfell_pce.early
+
+# Model tests and the bench cases
+model-test:
+	cd model && python3 -m unittest discover -s . -p 'test_*.py'
+
+cases:
+	python3 model/gen_cases.py
+
+# Layout picture of the latest routed or placed database
+PICTURE_DB ?= $(BUILD)/5_1_global_route.odb
+picture: $(PICTURE_DB)
+	DB=$(PICTURE_DB) BOXES=$(BUILD)/layout.boxes $(OPENROAD) scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/layout.boxes doc/images/layout.png

@@ -1,0 +1,99 @@
+# eldfell-pce clock tree
+
+source [file dirname [info script]]/common.tcl
+
+read_db $build_dir/3_3_place.odb
+source $platform_dir/liberty_suppressions.tcl
+read_corners
+set_parasitics
+set_cell_rules
+read_constraints func
+free_scan_enable
+
+set block [ord::get_db_block]
+
+# Take the memories' clock pins off their nets
+# The tree builder would put them on a macro tree of their own, clocked well ahead of the
+# flops; they go onto the register tree once it is built.
+set memory_clocks {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $macro_master} {
+        continue
+    }
+    foreach pin {rclk wclk} {
+        set iterm [$inst findITerm $pin]
+        lappend memory_clocks $iterm [$iterm getNet]
+        $iterm disconnect
+    }
+}
+
+# Build the tree from the core_clk and apb_clk pins
+# Dummy loads are off, since the tree builder finds no master for its dummy inverter here (CTS-0118).
+clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_$vt_main -buf_list [list BUFx4f_ASAP7_75t_$vt_main BUFx8_ASAP7_75t_$vt_main BUFx12f_ASAP7_75t_$vt_main] \
+    -sink_clustering_enable -dont_use_dummy_load
+
+# Hang each memory clock pin on the nearest leaf of its own gated branch
+proc leaf_nets {net} {
+    set leaves {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set queue [lassign $queue net]
+        set buffers 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                lappend queue [[$inst findITerm Y] getNet]
+                incr buffers
+            }
+        }
+        if {!$buffers || [llength [$net getITerms]] > $buffers + 1} {
+            lappend leaves $net
+        }
+    }
+    return $leaves
+}
+foreach {iterm net} $memory_clocks {
+    set box [[$iterm getInst] getBBox]
+    set best $net
+    set best_distance 1e18
+    foreach leaf [leaf_nets $net] {
+        set driver [[$leaf getFirstOutput] getInst]
+        set driver_box [$driver getBBox]
+        set distance [expr {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMax])}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    $iterm connect $best
+    puts "Clock: [[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best getName]"
+}
+
+# Time with the built tree
+# Port budgets now count from the registers' mean arrival.
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_constraints func
+free_scan_enable
+estimate_parasitics -placement
+report_corners "clock tree"
+
+# Repair setup at the slow corner and hold at the fast one
+unset_dont_use [get_lib_cells *_ASAP7_75t_$vt_fast]
+repair_timing -setup -repair_tns 100
+limit_fast_vt
+set_dont_use [get_lib_cells *_ASAP7_75t_$vt_fast]
+repair_timing -hold -hold_margin 5
+detailed_placement -max_displacement {60 60}
+check_placement
+global_connect
+
+check_supplies
+check_constrained
+report_clock_skew
+report_corners "clock tree repair"
+
+write_db $build_dir/4_cts.odb

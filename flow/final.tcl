@@ -1,0 +1,39 @@
+# eldfell-pce final database
+
+source [file dirname [info script]]/common.tcl
+
+read_db $build_dir/[expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "5_2_route.odb"}]
+source $platform_dir/liberty_suppressions.tcl
+read_corners
+set_parasitics
+set ::clock_tree_built 1
+read_constraints func
+
+# Fill every row and connect the fill's supplies
+set fillers {}
+foreach vt [list $vt_main $vt_fast] {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fillers
+global_connect
+check_placement
+check_macros
+check_supplies
+
+# Write the database, DEF and netlist
+# They are written ahead of extraction, which drops the router's patches.
+write_db $build_dir/6_final.odb
+write_def $build_dir/6_final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $build_dir/6_final.v
+write_verilog -include_pwr_gnd $build_dir/6_final_power.v
+
+# Final timing at both corners on extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/6_final.spef
+foreach scene {slow fast} {
+    read_spef -corner $scene $build_dir/6_final.spef
+}
+report_corners "final"

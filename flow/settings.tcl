@@ -1,0 +1,47 @@
+# eldfell-pce flow settings
+
+# Floorplan
+# Core area is the synthesized cell and macro area over the utilization, unless the
+# outline is frozen here as {width height} in um.
+set core_utilization 0.54
+set core_aspect 1.5
+set core_outline {}
+# A margin of 1.08 um keeps the rows on the M2 rail grid and the mirrored memories' M4
+# pins on their tracks.
+set core_margin 1.08
+
+# Delay-line memories
+# The row starts this share of the core width from the west edge.
+set macro_master fakeregfile_128x64
+set macro_orientation MX
+set macro_row_start 0.5
+set macro_channel 6.048
+set macro_halo 1.08
+
+# Top-level bus reservation on M7
+set reserved_layer M7
+set reserved_cut_layers {V6 V7}
+set reserved_share 0.3334
+set reserved_stripe_period 9.6
+
+# Pins
+set pin_layer_west_east M4
+set pin_layer_north_south M5
+set pin_length 0.192
+
+# Routing
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+
+# Scan chains by clock
+set scan_chains {core_clk 8 apb_clk 1}
+
+# Threshold voltages
+set vt_main L
+set vt_fast SL
+set vt_fast_share_limit 0.25
+set vt_fast_share_plan 0.20
+
+# Placement
+set place_density_margin 0.10
+set placed_utilization_limit 0.70

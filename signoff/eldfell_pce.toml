@@ -1,0 +1,118 @@
+# eldfell-pce sign-off configuration
+
+include = "signoff/eldfell_pce.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/orfs/results/asap7/eldfell_pce/base/1_2_yosys.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/eldfell_pce.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/eldfell_pce.shift.sdc"]
+
+# Delay-line memory, with the project's model of the LEF's pins
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+# Scan chains
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are stitched after global placement; the RTL ties scan_out low and leaves scan_in unread"
+
+# Scan port budgets
+# In functional mode the scan ports carry no data and keep the sample ports' budgets. In
+# shift mode the tester's channel and the chip's scan pads take 4 ns of the 10 ns period
+# each way.
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [0.0, 4.0]
+
+# Functional ports keep their functional budgets during shift
+[[timing.port]]
+name = ["din_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = ["dout_*"]
+modes = ["shift"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = ["apb_p*"]
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "asserted asynchronously, released by two-stage reset synchronizers on core_clk and on apb_clk"
+
+[[crossing]]
+scheme = "static"
+from = ["core_rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "the tester holds both resets inactive for the whole shift"
+
+# Commit handshake and status
+[[crossing]]
+scheme = "synchroniser"
+from = ["regfile.request*"]
+reason = "commit request, a level held until the synchronized acknowledge is seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["acknowledge*"]
+reason = "commit acknowledge, a level held until the synchronized request falls"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["defaults*"]
+reason = "DEFAULTS status, a level that changes only at a commit or a core reset"
+
+# Data qualified by the handshake
+[[crossing]]
+scheme = "qualified"
+from = ["regfile.shadow_*", "regfile.tap_shadow*"]
+reason = "shadow registers, written only while no commit is pending, loaded into the working configuration by the gate that the synchronized request opens"
+
+[[crossing]]
+scheme = "qualified"
+from = ["commit_index*"]
+reason = "COMMIT_INDEX, stable before the acknowledge rises, captured by the gate that the synchronized acknowledge opens"
+
+# Feed points for the drop analysis
+# The chip's bumps land on the M9 pins on a 40 um grid, each on the nearest strap of its
+# net. The pdn stage lists them for the current outline in build/flow/power_sources.toml.
+[power.sources]
+VDD = [["M9", 16.480, 20.000], ["M9", 59.680, 20.000], ["M9", 102.880, 20.000], ["M9", 16.480, 60.000], ["M9", 59.680, 60.000], ["M9", 102.880, 60.000]]
+VSS = [["M9", 24.680, 20.000], ["M9", 57.080, 20.000], ["M9", 100.280, 20.000], ["M9", 24.680, 60.000], ["M9", 57.080, 60.000], ["M9", 100.280, 60.000]]
