@@ -172,6 +172,46 @@ def case_trailing(fd_taps):
     return pairs, events
 
 
+def case_drift_rounding(fd_taps):
+    # Each seed brings a Newton product or the norm within a few units of its rounding point
+    # within 30 periods of the reset, so a one-unit error there reaches the matrix.
+    rng = case_random("drift_rounding")
+    segments = [
+        (120, 8, 0xECC9, 0x0123),
+        (220, 6, 0x1B6B, 0x0123),
+        (72, 8, 0x0682, 0x0400),
+        (250, 8, 0x2582, 0x0123),
+        (72, 8, 0x02A4, 0x0800),
+        (72, 8, 0x068E, 0x0400),
+        (72, 8, 0x08A2, 0x0400),
+    ]
+    pairs = []
+    events = []
+    for number, (length, step, seed, increment) in enumerate(segments):
+        if number > 0:
+            events.append(Event("core_reset", segments[number - 1][0]))
+        pairs += random_pairs(rng, length)
+        events.append(commit(8, STOP, fd_taps=fd_taps, drift_step=step, drift_seed=seed, phase_inc=increment))
+    return pairs, events
+
+
+# Commit index and drift seed of each step of the saturation case
+SATURATION_COMMITS = [
+    (8, 0x0B5E), (616, 0x0B5E), (1224, 0x0B5E), (1832, 0x0B5E), (2440, 0x0B5E), (3048, 0x0B5E), (3656, 0x0B5E),
+    (4264, 0x842E), (4944, 0x842E), (5624, 0x4B0B), (6232, 0x4B0B), (6840, 0xBF6C),
+]
+
+
+def case_drift_saturation(fd_taps):
+    # The reseeds were chosen by searching the drift model for a walk to (0, 0, 1, 0). The Newton
+    # step that gives q_902 rounds c to 2^17, which must saturate to 2^17 - 1.
+    rng = case_random("drift_saturation")
+    pairs = random_pairs(rng, 7300)
+    events = [commit(index, STOP, fd_taps=fd_taps, drift_step=8, drift_seed=seed)
+              for index, seed in SATURATION_COMMITS]
+    return pairs, events
+
+
 CASES = {
     "workload": case_workload,
     "identity": case_identity,
@@ -183,6 +223,8 @@ CASES = {
     "drift_max": case_drift_max,
     "seed_zero": case_seed_zero,
     "trailing": case_trailing,
+    "drift_rounding": case_drift_rounding,
+    "drift_saturation": case_drift_saturation,
 }
 
 

@@ -445,6 +445,9 @@ module eldfell_pce_tb;
   int model_delay_y [MAX_PAIRS];
   bit model_unit_taps [MAX_PAIRS];
 
+  // Saturating Newton steps of b, c and d in the last model run
+  int model_saturations = 0;
+
   function automatic longint u_part(bit [19:0] u, int part);
     return longint'($signed(u[part * 10 +: 10]));
   endfunction
@@ -498,6 +501,7 @@ module eldfell_pce_tb;
     end
 
     // matrix of every period
+    model_saturations = 0;
     cfg = default_config();
     qa = 131071;
     qb = 0;
@@ -528,6 +532,9 @@ module eldfell_pce_tb;
       f = 3 * 65536 - rhe(norm, 18);
       walk = (cfg.phase_walk == 0) ? 0 : sx4(longint'(lp[3:0])) * (longint'(1) <<< (cfg.phase_walk - 1));
       phi = (phi + longint'(cfg.phase_inc) + walk) & 65535;
+      if (rhe(nb * f, 17) != symsat18(rhe(nb * f, 17)) || rhe(nc * f, 17) != symsat18(rhe(nc * f, 17))
+          || rhe(nd * f, 17) != symsat18(rhe(nd * f, 17)))
+        model_saturations++;
       qa = symsat18(rhe(na * f, 17));
       qb = symsat18(rhe(nb * f, 17));
       qc = symsat18(rhe(nc * f, 17));
@@ -2342,13 +2349,25 @@ module eldfell_pce_tb;
     own_check(s, "registers stream");
   endtask
 
-  // Largest drift step from reset, and zero seeds
+  // Largest drift step from reset, zero seeds and the corners of the Newton step
   task automatic test_drift_max();
     int s;
     run_case("drift_max", GAP_NONE, 0, s);
     cross_check_reference(s);
     run_case("seed_zero", GAP_RANDOM, 0, s);
     cross_check_reference(s);
+
+    // Newton products and norms at a rounding point
+    run_case("drift_rounding", GAP_LONG, 0, s);
+    for (int k = s; k < seg_count; k++) cross_check_reference(k);
+
+    // component c driven to +1
+    run_case("drift_saturation", GAP_NONE, 0, s);
+    cross_check_reference(s);
+    if (model_saturations == 0)
+      fail_check("drift_saturation: no Newton step of b, c or d reaches the saturation");
+    else
+      $display("NOTE drift_saturation: %0d periods with a saturating Newton step of b, c or d", model_saturations);
   endtask
 
   // Trailing pairs after a burst
