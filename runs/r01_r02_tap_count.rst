@@ -70,3 +70,13 @@ Floorplan check
     ok   m7/grid                0 supply straps in the reserved stripes
     ok   scan/chains            9 chains, lengths 512 512 512 512 512 512 512 513 195
     Floorplan check: all passed
+
+The check was seen to fail on a bad input: the same database with macro ``delay_line_y.memory_lower.memory`` turned
+to R0 gives::
+
+    FAIL macros/orientation     delay_line_y.memory_lower.memory R0
+    FAIL macros/row             delay_line_y.memory_lower.memory at y 34.680, core edge 1.080
+    FAIL keepout/channel        delay_line_y.memory_lower.memory has no placement blockage on its west side
+    Floorplan check: 3 failed
+
+and the script exits with status 1.

@@ -64,3 +64,25 @@ that decided something is beside this table.
      - see record
      - see record
      - ``r04_global_route.rst``
+   * - r05
+     - FD_TAPS 4
+     - detailed route
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 router violations
+     - 54,652 and repair buffers
+     - see r04
+     - ``r05_detailed_route.rst``
+   * - r06
+     - FD_TAPS 4
+     - clock tree, repaired
+     - -83.1 (scan_en into SE pins)
+     - -46,385
+     - +5.0
+     - not run
+     - not run
+     - 54,784
+     - 7,251
+     - ``r06_committed_rerun.rst``
