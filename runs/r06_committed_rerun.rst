@@ -51,3 +51,6 @@ repair spends its effort there instead of on functional paths.
 Fix for the next run. Give the freed ``scan_en`` the budget of the shift mode (a 10 ns period, the scan port budget
 of 4 ns) instead of the functional one, or leave it out of setup repair and keep it for hold and slew repair only.
 Then rerun from placement and judge the functional paths at global route, as r04 did.
+
+The global-route stage of r06 then finished with no overflow (total usage 22.75%) and, after repair, setup
+-92.7 ps at SS on the same scan-enable endpoints and hold +5.0 ps at FF. Detailed routing was not started from it.

@@ -86,3 +86,14 @@ that decided something is beside this table.
      - 54,784
      - 7,251
      - ``r06_committed_rerun.rst``
+   * - r06
+     - FD_TAPS 4
+     - global route, repaired
+     - -92.7 (scan_en into SE pins)
+     - not read
+     - +5.0
+     - 0
+     - not run
+     - see record
+     - see record
+     - ``r06_committed_rerun.rst``
