@@ -75,3 +75,8 @@ min = 2.25
 [[goal]]
 figure = "bench_latency_cycles"
 max = 16
+
+# outline fixed at RTL freeze: die 149.364 x 100.170 um, from 54% of the core
+[[goal]]
+figure = "die_area_um2"
+max = 14962
