@@ -71,13 +71,14 @@ $(eval $(call openroad_stage,3_3_place,$(BUILD)/3_2_scan_stitch.odb,place))
 $(eval $(call openroad_stage,4_cts,$(BUILD)/3_3_place.odb,cts))
 $(eval $(call openroad_stage,5_1_global_route,$(BUILD)/4_cts.odb,global_route))
 $(eval $(call openroad_stage,5_2_route,$(BUILD)/5_1_global_route.odb,detail_route))
-$(eval $(call openroad_stage,6_final,$(BUILD)/5_2_route.odb,final))
+$(eval $(call openroad_stage,5_3_hold,$(BUILD)/5_2_route.odb,hold_repair))
+$(eval $(call openroad_stage,6_final,$(BUILD)/5_3_hold.odb,final))
 
 floorplan: $(BUILD)/2_3_pdn.odb
 ci-flow: $(BUILD)/3_2_scan_stitch.odb
 place: $(BUILD)/3_3_place.odb
 cts: $(BUILD)/4_cts.odb
-route: $(BUILD)/5_2_route.odb
+route: $(BUILD)/5_3_hold.odb
 
 # Final database and GDS
 # Stream the GDS with the platform's layer map, from the DEF's own folder

@@ -57,10 +57,11 @@ proc leaf_nets {net} {
 }
 
 # Give each memory a clock buffer of its own beside its pins
-# The buffer and its net get different names, since a netlist reader takes one name for
-# both a net and a cell as a clash. The buffer is a sibling of the nearest leaf buffer on the memory's own branch. Hung on
-# the leaf net itself, the four memory pins and the wire to them slowed that net's edges
-# to 154 ps at TT (run r07).
+# The buffer is a sibling of the nearest leaf buffer on the memory's own branch, and sits
+# at the east end of the row that the floorplan opened at the foot of the pin channel.
+# Hung on the leaf net itself, the four memory pins and the wire to them slowed that net's
+# edges to 154 ps at TT (run r07). The buffer and its net get different names, since a
+# netlist reader takes one name for both a net and a cell as a clash.
 set clock_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt_main]
 set memory_pins {}
 foreach {iterm net} $memory_clocks {
@@ -68,15 +69,25 @@ foreach {iterm net} $memory_clocks {
 }
 dict for {key pins} $memory_pins {
     lassign $key name
-    lassign $pins iterm net
-    set memory [$block findInst $name]
-    set box [$memory getBBox]
+    set net [lindex $pins 1]
+    set row_name memory_clock_row_[regsub -all {[^A-Za-z0-9]+} $name _]
+    set row_box ""
+    foreach row [$block getRows] {
+        if {[$row getName] eq $row_name} {
+            set row_box [$row getBBox]
+        }
+    }
+    if {$row_box eq ""} {
+        utl::error FLW 32 "no clock buffer row in the pin channel of $name"
+    }
+    set buffer_x [expr {[$row_box xMax] - [$clock_buffer getWidth]}]
+    set buffer_y [$row_box yMin]
     set best $net
     set best_distance 1e18
     foreach leaf [leaf_nets $net] {
         set driver [[$leaf getFirstOutput] getInst]
         set driver_box [$driver getBBox]
-        set distance [expr {abs([$driver_box xMin] - [$box xMin]) + abs([$driver_box yMin] - [$box yMax])}]
+        set distance [expr {abs([$driver_box xMin] - $buffer_x) + abs([$driver_box yMin] - $buffer_y)}]
         if {$distance < $best_distance} {
             set best $leaf
             set best_distance $distance
@@ -96,9 +107,8 @@ dict for {key pins} $memory_pins {
     foreach {pin pin_net} $pins {
         $pin connect $memory_net
     }
-    set pin_box [[lindex $pins 0] getBBox]
-    $buffer setLocation [expr {[$box xMin] - [$clock_buffer getWidth] - 2 * [$clock_buffer getHeight]}] [$pin_box yMin]
-    $buffer setPlacementStatus PLACED
+    $buffer setLocation $buffer_x $buffer_y
+    $buffer setPlacementStatus FIRM
     puts "Clock: $name on memory_clock_$label, driven from [$parent getName]"
 }
 

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-read_db $build_dir/[expr {[info exists ::env(FINAL_SOURCE)] ? $::env(FINAL_SOURCE) : "5_2_route.odb"}]
+read_db $build_dir/5_3_hold.odb
 source $platform_dir/liberty_suppressions.tcl
 read_corners
 set_parasitics

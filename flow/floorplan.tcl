@@ -85,8 +85,8 @@ foreach memory $memories {
     place_macro -macro_name $name -location [list $x $core_bottom] -orientation $macro_orientation -exact
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
-    odb::dbBlockage_create $block [expr {round($channel_left * $dbu)}] [$box yMin] [$box xMin] \
-        [expr {[$box yMax] + round($macro_halo * $dbu)}]
+    odb::dbBlockage_create $block [expr {round($channel_left * $dbu)}] [expr {[$box yMin] + [$site getHeight]}] \
+        [$box xMin] [expr {[$box yMax] + round($macro_halo * $dbu)}]
     puts [format "Memory %s at %.3f %.3f %s, pin channel from %.3f" $name \
         [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}] [$inst getOrient] $channel_left]
     set x [expr {double([$box xMax]) / $dbu}]
@@ -99,6 +99,41 @@ if {$x > $core_right - $macro_halo} {
 # The side halo is a whole pin channel, so no row is left inside a channel.
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L \
     -halo_width_x $macro_channel -halo_width_y $macro_halo
+
+# Open one row at the foot of each pin channel for the memory's clock buffer
+# In MX the memory's clock pins lie 1.8 um above its south edge, so a buffer in the
+# channel's lowest row drives them over a wire of a few um. The row keeps the power grid's
+# macro halo from both memories, so its rails stay whole and meet the M5 straps that
+# pdn.tcl puts in every channel. Blockages cover the row but for a tap at its west end and
+# the buffer's place at its east end, to keep other cells out.
+set tap_master [[ord::get_db] findMaster TAPCELL_ASAP7_75t_L]
+set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt_main]
+set site_dbu [$site getWidth]
+set halo_sites [expr {int(ceil($macro_halo * $dbu / $site_dbu))}]
+set channel_left [expr {[[[lindex $memories 0 1] getBBox] xMin] - round($macro_channel * $dbu)}]
+foreach memory $memories {
+    lassign $memory name inst
+    set box [$inst getBBox]
+    set bottom [$box yMin]
+    set top [expr {$bottom + [$site getHeight]}]
+    set core_origin [$core xMin]
+    set row_left [expr {$core_origin + int(ceil(double($channel_left - $core_origin) / $site_dbu)) * $site_dbu + $halo_sites * $site_dbu}]
+    set sites [expr {([$box xMin] - $row_left) / $site_dbu - $halo_sites}]
+    set label [regsub -all {[^A-Za-z0-9]+} $name _]
+    odb::dbRow_create $block memory_clock_row_$label $site $row_left $bottom R0 HORIZONTAL $sites $site_dbu
+    set tap [odb::dbInst_create $block $tap_master memory_clock_tap_$label]
+    $tap setLocation $row_left $bottom
+    $tap setPlacementStatus LOCKED
+
+    # Block the row around the tap and the buffer's place
+    set buffer_left [expr {$row_left + $sites * $site_dbu - [$buffer_master getWidth]}]
+    odb::dbBlockage_create $block $channel_left $bottom $row_left $top
+    odb::dbBlockage_create $block [expr {$row_left + [$tap_master getWidth]}] $bottom $buffer_left $top
+    odb::dbBlockage_create $block [expr {$buffer_left + [$buffer_master getWidth]}] $bottom [$box xMin] $top
+    puts [format "Memory %s: clock buffer row from %.3f um, %d sites, buffer at %.3f um" $name \
+        [expr {double($row_left) / $dbu}] $sites [expr {double($buffer_left) / $dbu}]]
+    set channel_left [expr {[$box xMax]}]
+}
 
 # Reserve a third of the M7 tracks for buses that cross the block
 # Stripes of whole tracks repeat at a fixed number of tracks across the die, each blocked

@@ -69,24 +69,64 @@ dict for {clock members} $flops {
 }
 puts "Scan: [llength $first_stages] synchronizer first stages: [lsort $first_stages]"
 
-# Order flops into balanced chains by location
-# The flops of a clock split into vertical strips of equal count, one chain a strip. Each
-# chain runs north in the west half of its strip and back south in the east half, so
-# that it starts and ends near the scan pins on the south edge.
+# Order flops into balanced chains by location and clock branch
+# The flops of a clock split into vertical strips of equal count, one chain a strip. Within
+# a strip each link goes to the nearest flop behind the same clock gate while one lies
+# within branch_reach, and only then to the nearest flop of another branch. A link between
+# two gated branches sees their skew at the fast corner, and such links took most of the
+# hold buffers and ended the worst hold paths (run r09).
+set branch_reach 25.0
+
+proc branch_of {inst} {
+    return [lindex [source_of [$inst findITerm CLK] {BUF* INV*}] 1]
+}
+
 proc chains_by_location {members count} {
+    global branch_reach
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set reach [expr {$branch_reach * $dbu}]
     set located [lmap inst $members {
         set box [$inst getBBox]
-        list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+        list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] [branch_of $inst]
     }]
     set located [lsort -integer -index 1 $located]
     set total [llength $located]
     set chains {}
     for {set chain 0} {$chain < $count} {incr chain} {
-        set strip [lrange $located [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
-        set half [expr {[llength $strip] / 2}]
-        set north [lsort -integer -index 2 [lrange $strip 0 [expr {$half - 1}]]]
-        set south [lsort -integer -decreasing -index 2 [lrange $strip $half end]]
-        lappend chains [lmap item [concat $north $south] {lindex $item 0}]
+        set left [lrange $located [expr {$chain * $total / $count}] [expr {($chain + 1) * $total / $count - 1}]]
+
+        # Start at the flop nearest the strip's south-west corner
+        set x [lindex [lsort -integer -index 1 $left] 0 1]
+        set y 0
+        set branch ""
+        set order {}
+        while {[llength $left]} {
+            set best -1
+            set best_distance 1e18
+            set near -1
+            set near_distance 1e18
+            set index 0
+            foreach item $left {
+                lassign $item inst item_x item_y item_branch
+                set distance [expr {abs($item_x - $x) + abs($item_y - $y)}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
+                if {$item_branch eq $branch && $distance < $near_distance} {
+                    set near $index
+                    set near_distance $distance
+                }
+                incr index
+            }
+            if {$near >= 0 && $near_distance <= $reach} {
+                set best $near
+            }
+            lassign [lindex $left $best] inst x y branch
+            lappend order $inst
+            set left [lreplace $left $best $best]
+        }
+        lappend chains $order
     }
     return $chains
 }
@@ -147,7 +187,13 @@ foreach clock [dict keys $scan_chains] {
     foreach chain [chains_by_location [dict get $flops $clock] [dict get $scan_chains $clock]] {
         set chain [safe_end $chain $first_stages]
         stitch $chain $port
-        puts "Scan chain $port on $clock: [llength $chain] flops, from [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
+        set crossings 0
+        foreach from [lrange $chain 0 end-1] to [lrange $chain 1 end] {
+            if {[branch_of $from] ne [branch_of $to]} {
+                incr crossings
+            }
+        }
+        puts "Scan chain $port on $clock: [llength $chain] flops, $crossings links between clock branches, from [[lindex $chain 0] getName] to [[lindex $chain end] getName]"
         incr stitched [llength $chain]
         incr port
     }

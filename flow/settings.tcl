@@ -34,6 +34,10 @@ set pin_length 0.192
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
 
+# Hold repair on the routed block, in ps
+set hold_repair_margin 10
+set hold_repair_setup_margin 5
+
 # Scan chains by clock
 set scan_chains {core_clk 8 apb_clk 1}
 

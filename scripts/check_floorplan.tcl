@@ -106,35 +106,73 @@ foreach item $memories {
     verdict macros/orientation [expr {[$inst getOrient] eq $macro_orientation}] "$name [$inst getOrient]"
     verdict macros/row [expr {[$box yMin] == [$core yMin]}] "$name at y [um [$box yMin]], core edge [um [$core yMin]]"
 
-    # Keep-out: a placement blockage over the pin channel west of the memory, free of cells and rows
+    # Keep-out: placement blockages over the pin channel west of the memory, free of cells and rows
+    # but for one row at its foot, which holds only a tap and the memory's clock buffer
+    set row_height [[lindex [$block getRows] 0] getBBox]
+    set row_height [$row_height dy]
     set channel {}
+    set foot {}
     foreach blockage [$block getBlockages] {
         set area [$blockage getBBox]
-        if {![$blockage isSoft] && [$area xMax] == [$box xMin] && [$area yMin] <= [$box yMin] && [$area yMax] >= [$box yMax]} {
+        if {[$blockage isSoft] || [$area xMax] > [$box xMin] || [$area xMin] < [$box xMin] - round($macro_channel * $dbu)} {
+            continue
+        }
+        if {[$area xMax] == [$box xMin] && [$area yMin] <= [$box yMin] + $row_height && [$area yMax] >= [$box yMax]} {
             set channel $area
+        } elseif {[$area yMin] == [$box yMin] && [$area yMax] == [$box yMin] + $row_height} {
+            lappend foot [list [$area xMin] [$area xMax]]
         }
     }
     if {$channel eq ""} {
         verdict keepout/channel 0 "$name has no placement blockage on its west side"
         continue
     }
+    set region_left [expr {[$box xMin] - round($macro_channel * $dbu)}]
+    set region_bottom [$box yMin]
+    set label [regsub -all {[^A-Za-z0-9]+} $name _]
+    set clock_row {}
     set intruders 0
-    foreach other [$block getInsts] {
-        set other_box [$other getBBox]
-        if {[$other isPlaced] && [$other_box xMin] < [$channel xMax] && [$other_box xMax] > [$channel xMin] &&
-            [$other_box yMin] < [$channel yMax] && [$other_box yMax] > [$channel yMin]} {
-            incr intruders
-        }
-    }
     foreach row [$block getRows] {
         set row_box [$row getBBox]
-        if {[$row_box xMin] < [$channel xMax] && [$row_box xMax] > [$channel xMin] &&
-            [$row_box yMin] < [$channel yMax] && [$row_box yMax] > [$channel yMin]} {
-            incr intruders
+        if {[$row_box xMin] < [$channel xMax] && [$row_box xMax] > $region_left &&
+            [$row_box yMin] < [$channel yMax] && [$row_box yMax] > $region_bottom} {
+            if {[$row getName] eq "memory_clock_row_$label" && [$row_box yMin] == [$box yMin] && [$row_box xMax] < [$box xMin]} {
+                set clock_row $row_box
+            } else {
+                incr intruders
+            }
+        }
+    }
+    set row_cells {}
+    foreach other [$block getInsts] {
+        set other_box [$other getBBox]
+        if {[$other isPlaced] && [$other_box xMin] < [$channel xMax] && [$other_box xMax] > $region_left &&
+            [$other_box yMin] < [$channel yMax] && [$other_box yMax] > $region_bottom && ![[$other getMaster] isBlock]} {
+            set master [[$other getMaster] getName]
+            set in_row [expr {$clock_row ne "" && [$other_box yMin] == [$clock_row yMin] && [$other_box yMax] == [$clock_row yMax]}]
+            if {$in_row && ([string match TAPCELL* $master] || [string match memory_clock_buffer_${label}_* [$other getName]])} {
+                lappend row_cells [$other getName]
+            } elseif {$in_row && ([string match FILLER* $master] || [string match DECAP* $master])} {
+                continue
+            } else {
+                incr intruders
+            }
         }
     }
     verdict keepout/channel [expr {[$channel getDX] >= round($macro_channel * $dbu) && !$intruders}] \
-        "$name channel [um [$channel getDX]] um wide, $intruders cells or rows inside"
+        "$name channel [um [$channel getDX]] um wide, $intruders other cells or rows inside"
+    set open_width 0
+    if {$clock_row ne ""} {
+        set open_width [expr {[$clock_row dx]}]
+        foreach piece $foot {
+            lassign $piece low high
+            set open_width [expr {$open_width - max(0, min($high, [$clock_row xMax]) - max($low, [$clock_row xMin]))}]
+        }
+    }
+    set buffer_width [[[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt_main] getWidth]
+    set tap_width [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] getWidth]
+    verdict keepout/clock_row [expr {$clock_row ne "" && $open_width == $buffer_width + $tap_width}] \
+        "$name clock buffer row [expr {$clock_row eq "" ? "missing" : "at y [um [$clock_row yMin]], [um $open_width] um open, holding [join [lsort $row_cells] {, }]"}]"
 }
 
 # Pins by edge

@@ -127,3 +127,12 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/coef_sticky_bit5.patch"
 fails = "bench"
+
+# Hold repair on the routed block
+# The stage adds delay cells on the paths that miss the hold margin, legalizes only them and
+# routes the changed nets. Every other cell, the clock tree, the ports and the outline keep
+# what detailed routing gave them.
+[frozen]
+start = "build/flow/5_2_route.odb"
+keep = ["ports", "pins", "outline", "placement", "clock_tree", "logic"]
+reason = "hold repair after detailed routing may only add buffers and route the nets that they cut"
