@@ -3,7 +3,9 @@
 
 import argparse
 import os
+import re
 import sys
+from collections import Counter
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from check_common import (CheckError, GATE_MODEL, MEMORY_MODEL, ROOT, Netlist, cell_models, fail, progress,
@@ -95,44 +97,80 @@ class Tracer:
         return None
 
     def chain(self, index, clock):
-        """Follow scan_in[index] to scan_out[index], giving the flops and the inversion parity."""
+        """Follow scan_in[index] towards scan_out[index], giving the flops, the inverters and the faults met."""
         net = f"scan_in[{index}]"
-        if net not in self.loads:
-            raise CheckError(f"chain {index}: scan_in[{index}] drives nothing")
         flops = []
-        parity = 0
         inverters = 0
+        faults = []
+        if net not in self.loads:
+            return flops, inverters, [f"scan_in[{index}] drives nothing"]
         visited = set()
+        stray = []
         while True:
             reached = self.endpoints(net)
             last = flops[-1] if flops else f"scan_in[{index}]"
             if not reached:
-                raise CheckError(f"chain {index}: broken link after {last}, its output reaches no scan input "
-                                 f"and no scan_out")
+                faults.append(f"broken link after {last} (reaches no scan input and no scan_out)")
+                break
             if len(reached) > 1:
                 names = ", ".join(item[1] for item in reached[:4])
-                raise CheckError(f"chain {index}: fork after {last}, it reaches {len(reached)} scan inputs "
-                                 f"({names})")
+                faults.append(f"fork after {last} (reaches {len(reached)} scan inputs: {names})")
+                break
             kind, target, inversion, count = reached[0]
-            parity ^= inversion
             inverters += count
             if kind == "port":
                 if target != f"scan_out[{index}]":
-                    raise CheckError(f"chain {index}: ends on {target}, not on scan_out[{index}]")
-                if not flops:
-                    raise CheckError(f"chain {index}: holds no flop")
-                return flops, parity, inverters
+                    faults.append(f"ends on {target} instead of scan_out[{index}]")
+                elif not flops:
+                    faults.append("holds no flop")
+                break
             if target in visited:
-                raise CheckError(f"chain {index}: loops back to {target}")
+                faults.append(f"loops back to {target}")
+                break
             visited.add(target)
             flop_clock = self.clock_of(target)
             if flop_clock != clock:
-                raise CheckError(f"chain {index}: flop {target} is clocked by {flop_clock}, not by {clock}")
+                stray.append((target, flop_clock))
             flops.append(target)
-            parity ^= 1
             net = self.netlist.instances[target][1].get("QN")
             if not isinstance(net, str):
-                raise CheckError(f"chain {index}: flop {target} has no QN net")
+                faults.append(f"flop {target} has no QN net")
+                break
+        if stray:
+            more = f" and {len(stray) - 1} more" if len(stray) > 1 else ""
+            faults.insert(0, f"flop {stray[0][0]} clocked by {stray[0][1]} instead of {clock}{more}")
+        return flops, inverters, faults
+
+
+def expected_lengths(clocks, counts):
+    """Deal the scan flops of each clock out to its chains as the scan stitching does."""
+    lengths = []
+    for index, clock in enumerate(clocks):
+        total = clocks.count(clock)
+        share = clocks[:index].count(clock)
+        flops = counts.get(clock, 0)
+        lengths.append((share + 1) * flops // total - share * flops // total)
+    return lengths
+
+
+RESULT = re.compile(r"chain (\d+): (\d+) flops expected, (none|\d+) found( with the opposite polarity)?, "
+                    r"(inverting|non-inverting), (\d+) bits compared, (\d+) mismatches(?:, first at bit (\d+))?")
+
+
+def shift_fault(match):
+    """Describe a chain that did not return its pattern, or give None."""
+    length, found, opposite, compared, mismatches, first = (
+        int(match.group(2)), match.group(3), match.group(4), int(match.group(6)), int(match.group(7)),
+        match.group(8))
+    if compared <= length:
+        return "not shifted"
+    if mismatches == 0:
+        return None
+    if found == "none":
+        seen = "no length found"
+    else:
+        seen = f"length found {found}" + (" with the opposite polarity" if opposite else "")
+    return f"{mismatches} of {compared} shifted bits wrong from bit {first} ({seen})"
 
 
 def main():
@@ -146,39 +184,48 @@ def main():
     os.makedirs(arguments.work, exist_ok=True)
 
     try:
-        # Trace every chain in the netlist
+        # Count the scan flops of each clock
         progress(NAME, f"reading {arguments.netlist}")
         netlist = Netlist(arguments.netlist)
         tracer = Tracer(netlist)
         clocks = arguments.clocks.split(",")
-        table = []
-        chained = set()
-        for index, clock in enumerate(clocks):
-            flops, parity, inverters = tracer.chain(index, clock)
-            chained.update(flops)
-            table.append((index, 0 if clock == "core_clk" else 1, len(flops), parity))
-            progress(NAME, f"chain {index} on {clock}: {len(flops)} flops, {inverters} inverters, "
-                           f"{'inverting' if parity else 'non-inverting'}, {flops[0]} to {flops[-1]}")
-
-        # Every scan output must have exactly one driver
-        problems = []
-        for index in range(len(clocks)):
-            drivers = tracer.port_drivers(f"scan_out[{index}]")
-            if len(drivers) != 1:
-                problems.append(f"scan_out[{index}] has {len(drivers)} drivers: {', '.join(drivers)}")
-                progress(NAME, problems[-1])
-
-        # Every scan flop must sit on a chain
         scan_flops = [name for name, (cell, _) in netlist.instances.items() if is_scan_flop(cell)]
         other_flops = [name for name, (cell, _) in netlist.instances.items()
                        if is_flop(cell) and not is_scan_flop(cell)]
-        unchained = [name for name in scan_flops if name not in chained]
-        progress(NAME, f"{len(scan_flops)} scan flops, {len(chained)} on chains, "
-                       f"{len(other_flops)} flops without scan")
-        if unchained:
-            raise CheckError(f"{len(unchained)} scan flops on no chain, for example {unchained[0]}")
+        counts = Counter(tracer.clock_of(name) for name in scan_flops)
+        lengths = expected_lengths(clocks, counts)
+        elsewhere = len(scan_flops) - sum(counts[clock] for clock in set(clocks))
+        progress(NAME, f"{len(scan_flops)} scan flops ("
+                       + ", ".join(f"{counts[clock]} on {clock}" for clock in sorted(set(clocks)))
+                       + (f", {elsewhere} on other clocks" if elsewhere else "")
+                       + f"), {len(other_flops)} flops without scan")
 
-        # Shift a random pattern through every chain
+        # Trace every chain in the netlist
+        faults = {}
+        table = []
+        chained = set()
+        for index, clock in enumerate(clocks):
+            flops, inverters, chain_faults = tracer.chain(index, clock)
+            chained.update(flops)
+            if not chain_faults and len(flops) != lengths[index]:
+                chain_faults.append(f"{len(flops)} flops traced where {lengths[index]} are expected")
+            faults[index] = chain_faults
+            parity = (lengths[index] + inverters) % 2
+            table.append((index, 0 if clock == "core_clk" else 1, lengths[index], parity))
+            ends = f", {flops[0]} to {flops[-1]}" if flops else ""
+            progress(NAME, f"chain {index} on {clock}: {len(flops)} flops traced, {lengths[index]} expected, "
+                           f"{inverters} {'inverter' if inverters == 1 else 'inverters'}{ends}")
+            for fault in chain_faults:
+                progress(NAME, f"chain {index}: {fault}")
+
+        # Every scan output must have exactly one driver
+        for index in range(len(clocks)):
+            drivers = tracer.port_drivers(f"scan_out[{index}]")
+            if len(drivers) != 1:
+                faults[index].append(f"scan_out[{index}] has {len(drivers)} drivers: {', '.join(drivers)}")
+                progress(NAME, faults[index][-1])
+
+        # Shift an LFSR pattern through every chain, broken ones too
         table_path = os.path.join(arguments.work, "scan_chains.txt")
         with open(table_path, "w") as handle:
             handle.write(f"{len(table)}\n")
@@ -190,19 +237,50 @@ def main():
                    MEMORY_MODEL]
         output = simulate("scan_shift", arguments.work, sources, "scan_shift_tb",
                           [f"+table={table_path}", f"+seed={arguments.seed}"], arguments.timeout)
+
+        # Read the result of each chain
+        results = {}
         for line in output.splitlines():
-            if line.startswith(("chain", "FAIL")):
-                progress(NAME, line)
+            if not line.startswith(("chain", "FAIL", "shifting")):
+                continue
+            progress(NAME, line)
+            if line.startswith("chain"):
+                match = RESULT.fullmatch(line.strip())
+                if not match:
+                    raise CheckError(f"unparsed line of the bench: {line.strip()}")
+                results[int(match.group(1))] = match
+        if sorted(results) != list(range(len(clocks))):
+            verdict(NAME, output)
+            raise CheckError(f"the bench gave results for {len(results)} of {len(clocks)} chains")
+        problems = []
+        for index in range(len(clocks)):
+            shifted = shift_fault(results[index])
+            chain_faults = ([shifted] if shifted else []) + faults[index]
+            if chain_faults:
+                problems.append(f"chain {index}: " + ", ".join(chain_faults))
         try:
             verdict(NAME, output)
         except CheckError as error:
-            problems.append(f"the shift failed, {error}")
+            if not problems:
+                problems.append(f"the shift failed, {error}")
+
+        # Every scan flop must sit on a chain
+        # A trace stops at its first broken link, so the flops behind it count here as well.
+        unchained = [name for name in scan_flops if name not in chained]
+        progress(NAME, f"{len(chained)} scan flops on the traced chains")
+        if unchained:
+            problems.append(f"{len(unchained)} scan flops reached from no scan_in, for example {unchained[0]}")
+
         if problems:
+            for problem in problems[1:]:
+                progress(NAME, problem)
             extra = f" ({len(problems)} faults in all)" if len(problems) > 1 else ""
             raise CheckError(problems[0] + extra)
     except CheckError as error:
         fail(NAME, str(error))
-    print(f"{NAME}: PASS: {len(table)} chains shift with their traced length and polarity")
+    bits = sum(int(match.group(6)) for match in results.values())
+    print(f"{NAME}: PASS: {len(table)} chains return {bits} bits of an LFSR pattern after their expected length "
+          f"and polarity")
 
 
 if __name__ == "__main__":

@@ -5,7 +5,10 @@ module scan_shift_tb;
 
     localparam MAX_CHAINS = 16;
     localparam MAX_BITS = 4096;
-    localparam PADDING = 64;
+    localparam TAIL = 64;
+    localparam MIN_OVERLAP = 64;
+    localparam WARM_UP = 64;
+    localparam [30:0] FEEDBACK = 31'h7A5BC2E3;
     localparam HALF_PERIOD = 5.0;
 
     `include "check_harness.vh"
@@ -15,9 +18,15 @@ module scan_shift_tb;
     integer clock [0:MAX_CHAINS-1];
     integer length [0:MAX_CHAINS-1];
     integer parity [0:MAX_CHAINS-1];
+    integer shifted [0:MAX_CHAINS-1];
     integer errors [0:MAX_CHAINS-1];
     integer compared [0:MAX_CHAINS-1];
+    integer first_error [0:MAX_CHAINS-1];
+    integer found [0:MAX_CHAINS-1];
+    integer found_parity [0:MAX_CHAINS-1];
+    reg [30:0] lfsr [0:MAX_CHAINS-1];
     reg     pattern [0:MAX_CHAINS*MAX_BITS-1];
+    reg     captured [0:MAX_CHAINS*MAX_BITS-1];
 
     integer file;
     integer count;
@@ -25,8 +34,13 @@ module scan_shift_tb;
     integer domain;
     integer cycles;
     integer cycle;
+    integer delay;
     integer seed;
     integer failed;
+    integer base;
+    integer polarity;
+    integer matching;
+    integer step;
     reg [1023:0] table_path;
     reg expected;
 
@@ -36,7 +50,7 @@ module scan_shift_tb;
         core_rst_n = 1'b1;
         apb_rst_n = 1'b1;
 
-        // Read the traced chains
+        // Read the expected chains
         if (!$value$plusargs("table=%s", table_path)) begin
             $display("FAIL no +table given");
             $finish;
@@ -56,47 +70,62 @@ module scan_shift_tb;
         end
         for (chain = 0; chain < chains; chain = chain + 1) begin
             count = $fscanf(file, "%d %d %d %d\n", port[chain], clock[chain], length[chain], parity[chain]);
-            if (count != 4 || length[chain] < 1 || length[chain] + PADDING > MAX_BITS || port[chain] > 8) begin
+            if (count != 4 || length[chain] < 0 || 2 * length[chain] + TAIL > MAX_BITS || port[chain] > 8) begin
                 $display("FAIL bad table line for chain %0d", chain);
                 $finish;
             end
+            shifted[chain] = 0;
             errors[chain] = 0;
             compared[chain] = 0;
+            first_error[chain] = -1;
+            found[chain] = -1;
+            found_parity[chain] = 0;
         end
         $fclose(file);
 
+        // Seed a Galois LFSR of period 2^31 - 1 for each chain
+        // The dense feedback mask spreads a sparse seed over the whole state within the warm-up steps.
+        for (chain = 0; chain < chains; chain = chain + 1) begin
+            lfsr[chain] = $random(seed);
+            if (lfsr[chain] == 31'd0) begin
+                lfsr[chain] = 31'd1;
+            end
+            for (step = 0; step < WARM_UP; step = step + 1) begin
+                lfsr[chain] = {1'b0, lfsr[chain][30:1]} ^ (lfsr[chain][0] ? FEEDBACK : 31'd0);
+            end
+        end
+
         // Shift each clock's chains on that clock alone
+        // Every chain gets at least twice its length, so more bits leave after it is full than it holds.
         for (domain = 0; domain < 2; domain = domain + 1) begin
             cycles = 0;
             for (chain = 0; chain < chains; chain = chain + 1) begin
-                if (clock[chain] == domain && length[chain] + PADDING > cycles) begin
-                    cycles = length[chain] + PADDING;
+                if (clock[chain] == domain && length[chain] > 0 && 2 * length[chain] + TAIL > cycles) begin
+                    cycles = 2 * length[chain] + TAIL;
                 end
             end
             if (cycles > 0) begin
                 $display("shifting %0d cycles on %0s", cycles, domain == 0 ? "core_clk" : "apb_clk");
             end
+            for (chain = 0; chain < chains; chain = chain + 1) begin
+                if (clock[chain] == domain && length[chain] > 0) begin
+                    shifted[chain] = cycles;
+                end
+            end
             for (cycle = 0; cycle < cycles; cycle = cycle + 1) begin
                 // Strobe scan_out before the edge
                 for (chain = 0; chain < chains; chain = chain + 1) begin
-                    if (clock[chain] == domain && cycle >= length[chain]) begin
-                        expected = pattern[chain * MAX_BITS + cycle - length[chain]] ^ parity[chain];
-                        compared[chain] = compared[chain] + 1;
-                        if (scan_out[port[chain]] !== expected) begin
-                            if (errors[chain] < 4) begin
-                                $display("FAIL chain %0d cycle %0d: scan_out %b, expected %b", chain, cycle,
-                                         scan_out[port[chain]], expected);
-                            end
-                            errors[chain] = errors[chain] + 1;
-                        end
+                    if (shifted[chain] > 0 && clock[chain] == domain) begin
+                        captured[chain * MAX_BITS + cycle] = scan_out[port[chain]];
                     end
                 end
 
                 // Present the next bit
                 for (chain = 0; chain < chains; chain = chain + 1) begin
-                    if (clock[chain] == domain) begin
-                        pattern[chain * MAX_BITS + cycle] = $random(seed);
-                        scan_in[port[chain]] = pattern[chain * MAX_BITS + cycle];
+                    if (shifted[chain] > 0 && clock[chain] == domain) begin
+                        pattern[chain * MAX_BITS + cycle] = lfsr[chain][0];
+                        scan_in[port[chain]] = lfsr[chain][0];
+                        lfsr[chain] = {1'b0, lfsr[chain][30:1]} ^ (lfsr[chain][0] ? FEEDBACK : 31'd0);
                     end
                 end
                 #HALF_PERIOD;
@@ -106,17 +135,63 @@ module scan_shift_tb;
             end
         end
 
+        // Compare every bit that leaves after the chain is full
+        for (chain = 0; chain < chains; chain = chain + 1) begin
+            base = chain * MAX_BITS;
+            for (cycle = length[chain]; cycle < shifted[chain]; cycle = cycle + 1) begin
+                expected = pattern[base + cycle - length[chain]] ^ parity[chain];
+                compared[chain] = compared[chain] + 1;
+                if (captured[base + cycle] !== expected) begin
+                    if (first_error[chain] < 0) begin
+                        first_error[chain] = cycle - length[chain];
+                    end
+                    errors[chain] = errors[chain] + 1;
+                end
+            end
+        end
+
+        // Find the shortest delay and polarity that return the whole pattern
+        // The last MIN_OVERLAP cycles are left out, since a short overlap can match by chance.
+        for (chain = 0; chain < chains; chain = chain + 1) begin
+            base = chain * MAX_BITS;
+            for (delay = 1; delay <= shifted[chain] - MIN_OVERLAP && found[chain] < 0; delay = delay + 1) begin
+                if (captured[base + delay] === 1'b0 || captured[base + delay] === 1'b1) begin
+                    polarity = captured[base + delay] ^ pattern[base];
+                    matching = 1;
+                    for (cycle = delay; cycle < shifted[chain] && matching; cycle = cycle + 1) begin
+                        if (captured[base + cycle] !== (pattern[base + cycle - delay] ^ polarity)) begin
+                            matching = 0;
+                        end
+                    end
+                    if (matching) begin
+                        found[chain] = delay;
+                        found_parity[chain] = polarity;
+                    end
+                end
+            end
+        end
+
         // Report each chain
         failed = 0;
         for (chain = 0; chain < chains; chain = chain + 1) begin
-            $display("chain %0d: length %0d, %0s, %0d bits compared, %0d mismatches", chain, length[chain],
-                     parity[chain] ? "inverting" : "non-inverting", compared[chain], errors[chain]);
-            if (errors[chain] != 0 || compared[chain] == 0) begin
+            if (found[chain] < 0) begin
+                $write("chain %0d: %0d flops expected, none found", chain, length[chain]);
+            end else begin
+                $write("chain %0d: %0d flops expected, %0d found%0s", chain, length[chain], found[chain],
+                       found_parity[chain] == parity[chain] ? "" : " with the opposite polarity");
+            end
+            $write(", %0s, %0d bits compared, %0d mismatches", parity[chain] ? "inverting" : "non-inverting",
+                   compared[chain], errors[chain]);
+            if (errors[chain] != 0) begin
+                $write(", first at bit %0d", first_error[chain]);
+            end
+            $write("\n");
+            if (errors[chain] != 0 || compared[chain] <= length[chain]) begin
                 failed = 1;
             end
         end
         if (failed) begin
-            $display("FAIL scan_out did not return the pattern after the traced length and polarity");
+            $display("FAIL a chain did not return its pattern after the expected length and polarity");
         end else begin
             $display("PASS");
         end

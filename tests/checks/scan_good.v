@@ -1,5 +1,5 @@
-// Two short scan chains
-// Chain 0 holds three flops on a gated core_clk with a repair buffer and an inverter in it,
+// Two scan chains
+// Chain 0 holds 40 flops, most on a gated core_clk, with a repair buffer and an inverter in it,
 // chain 1 two flops on apb_clk.
 
 module eldfell_pce (core_clk, core_rst_n, scan_en, scan_in, scan_out, din_valid, din_data, dout_valid, dout_data,
@@ -27,22 +27,95 @@ module eldfell_pce (core_clk, core_rst_n, scan_en, scan_in, scan_out, din_valid,
 
  wire clk_gated;
  wire low;
+ wire repaired;
  wire link_0;
  wire link_1;
  wire link_2;
  wire link_3;
  wire link_4;
  wire link_5;
- wire data_0;
+ wire link_6;
+ wire link_7;
+ wire link_8;
+ wire link_9;
+ wire link_10;
+ wire link_11;
+ wire link_12;
+ wire link_13;
+ wire link_14;
+ wire link_15;
+ wire link_16;
+ wire link_17;
+ wire link_18;
+ wire link_19;
+ wire link_20;
+ wire link_21;
+ wire link_22;
+ wire link_23;
+ wire link_24;
+ wire link_25;
+ wire link_26;
+ wire link_27;
+ wire link_28;
+ wire link_29;
+ wire link_30;
+ wire link_31;
+ wire link_32;
+ wire link_33;
+ wire link_34;
+ wire link_35;
+ wire link_36;
+ wire link_37;
+ wire link_38;
+ wire link_39;
+ wire apb_link_0;
+ wire apb_link_1;
 
  TIELOx1_ASAP7_75t_L tie (.L(low));
  ICGx2_ASAP7_75t_L gate (.CLK(core_clk), .ENA(low), .SE(scan_en), .GCLK(clk_gated));
  BUFx2_ASAP7_75t_L scan_buffer (.A(scan_in[0]), .Y(link_0));
- SDFHx1_ASAP7_75t_L first (.CLK(clk_gated), .D(din_valid), .SE(scan_en), .SI(link_0), .QN(link_1));
- SDFHx1_ASAP7_75t_L second (.CLK(clk_gated), .D(link_1), .SE(scan_en), .SI(link_1), .QN(link_2));
- INVx1_ASAP7_75t_L repair (.A(link_2), .Y(link_3));
- SDFHx1_ASAP7_75t_SL third (.CLK(core_clk), .D(din_data[0]), .SE(scan_en), .SI(link_3), .QN(scan_out[0]));
- SDFHx1_ASAP7_75t_L apb_first (.CLK(apb_clk), .D(apb_psel), .SE(scan_en), .SI(scan_in[1]), .QN(link_4));
- SDFHx1_ASAP7_75t_L apb_second (.CLK(apb_clk), .D(link_4), .SE(scan_en), .SI(link_4), .QN(link_5));
- BUFx2_ASAP7_75t_L out_buffer (.A(link_5), .Y(scan_out[1]));
+ SDFHx1_ASAP7_75t_L flop_0 (.CLK(clk_gated), .D(din_valid), .SE(scan_en), .SI(link_0), .QN(link_1));
+ SDFHx1_ASAP7_75t_L flop_1 (.CLK(clk_gated), .D(link_1), .SE(scan_en), .SI(link_1), .QN(link_2));
+ SDFHx1_ASAP7_75t_L flop_2 (.CLK(clk_gated), .D(link_2), .SE(scan_en), .SI(link_2), .QN(link_3));
+ SDFHx1_ASAP7_75t_L flop_3 (.CLK(clk_gated), .D(link_3), .SE(scan_en), .SI(link_3), .QN(link_4));
+ SDFHx1_ASAP7_75t_L flop_4 (.CLK(clk_gated), .D(link_4), .SE(scan_en), .SI(link_4), .QN(link_5));
+ SDFHx1_ASAP7_75t_L flop_5 (.CLK(clk_gated), .D(link_5), .SE(scan_en), .SI(link_5), .QN(link_6));
+ SDFHx1_ASAP7_75t_L flop_6 (.CLK(clk_gated), .D(link_6), .SE(scan_en), .SI(link_6), .QN(link_7));
+ SDFHx1_ASAP7_75t_L flop_7 (.CLK(clk_gated), .D(link_7), .SE(scan_en), .SI(link_7), .QN(link_8));
+ SDFHx1_ASAP7_75t_L flop_8 (.CLK(clk_gated), .D(link_8), .SE(scan_en), .SI(link_8), .QN(link_9));
+ SDFHx1_ASAP7_75t_L flop_9 (.CLK(clk_gated), .D(link_9), .SE(scan_en), .SI(link_9), .QN(link_10));
+ SDFHx1_ASAP7_75t_L flop_10 (.CLK(clk_gated), .D(link_10), .SE(scan_en), .SI(link_10), .QN(link_11));
+ SDFHx1_ASAP7_75t_L flop_11 (.CLK(clk_gated), .D(link_11), .SE(scan_en), .SI(link_11), .QN(link_12));
+ SDFHx1_ASAP7_75t_L flop_12 (.CLK(clk_gated), .D(link_12), .SE(scan_en), .SI(link_12), .QN(link_13));
+ SDFHx1_ASAP7_75t_L flop_13 (.CLK(clk_gated), .D(link_13), .SE(scan_en), .SI(link_13), .QN(link_14));
+ SDFHx1_ASAP7_75t_L flop_14 (.CLK(clk_gated), .D(link_14), .SE(scan_en), .SI(link_14), .QN(link_15));
+ SDFHx1_ASAP7_75t_L flop_15 (.CLK(clk_gated), .D(link_15), .SE(scan_en), .SI(link_15), .QN(link_16));
+ SDFHx1_ASAP7_75t_L flop_16 (.CLK(clk_gated), .D(link_16), .SE(scan_en), .SI(link_16), .QN(link_17));
+ SDFHx1_ASAP7_75t_L flop_17 (.CLK(clk_gated), .D(link_17), .SE(scan_en), .SI(link_17), .QN(link_18));
+ SDFHx1_ASAP7_75t_L flop_18 (.CLK(clk_gated), .D(link_18), .SE(scan_en), .SI(link_18), .QN(link_19));
+ SDFHx1_ASAP7_75t_L flop_19 (.CLK(clk_gated), .D(link_19), .SE(scan_en), .SI(link_19), .QN(link_20));
+ SDFHx1_ASAP7_75t_L flop_20 (.CLK(clk_gated), .D(link_20), .SE(scan_en), .SI(link_20), .QN(link_21));
+ SDFHx1_ASAP7_75t_L flop_21 (.CLK(clk_gated), .D(link_21), .SE(scan_en), .SI(link_21), .QN(link_22));
+ SDFHx1_ASAP7_75t_L flop_22 (.CLK(clk_gated), .D(link_22), .SE(scan_en), .SI(link_22), .QN(link_23));
+ SDFHx1_ASAP7_75t_L flop_23 (.CLK(clk_gated), .D(link_23), .SE(scan_en), .SI(link_23), .QN(link_24));
+ SDFHx1_ASAP7_75t_L flop_24 (.CLK(clk_gated), .D(link_24), .SE(scan_en), .SI(link_24), .QN(link_25));
+ SDFHx1_ASAP7_75t_L flop_25 (.CLK(clk_gated), .D(link_25), .SE(scan_en), .SI(link_25), .QN(link_26));
+ SDFHx1_ASAP7_75t_L flop_26 (.CLK(clk_gated), .D(link_26), .SE(scan_en), .SI(link_26), .QN(link_27));
+ SDFHx1_ASAP7_75t_L flop_27 (.CLK(clk_gated), .D(link_27), .SE(scan_en), .SI(link_27), .QN(link_28));
+ SDFHx1_ASAP7_75t_L flop_28 (.CLK(clk_gated), .D(link_28), .SE(scan_en), .SI(link_28), .QN(link_29));
+ SDFHx1_ASAP7_75t_L flop_29 (.CLK(clk_gated), .D(link_29), .SE(scan_en), .SI(link_29), .QN(link_30));
+ SDFHx1_ASAP7_75t_L flop_30 (.CLK(clk_gated), .D(link_30), .SE(scan_en), .SI(link_30), .QN(link_31));
+ SDFHx1_ASAP7_75t_L flop_31 (.CLK(clk_gated), .D(link_31), .SE(scan_en), .SI(link_31), .QN(link_32));
+ SDFHx1_ASAP7_75t_L flop_32 (.CLK(clk_gated), .D(link_32), .SE(scan_en), .SI(link_32), .QN(link_33));
+ SDFHx1_ASAP7_75t_L flop_33 (.CLK(clk_gated), .D(link_33), .SE(scan_en), .SI(link_33), .QN(link_34));
+ SDFHx1_ASAP7_75t_L flop_34 (.CLK(clk_gated), .D(link_34), .SE(scan_en), .SI(link_34), .QN(link_35));
+ SDFHx1_ASAP7_75t_L flop_35 (.CLK(clk_gated), .D(link_35), .SE(scan_en), .SI(link_35), .QN(link_36));
+ SDFHx1_ASAP7_75t_L flop_36 (.CLK(clk_gated), .D(link_36), .SE(scan_en), .SI(link_36), .QN(link_37));
+ SDFHx1_ASAP7_75t_L flop_37 (.CLK(clk_gated), .D(link_37), .SE(scan_en), .SI(link_37), .QN(link_38));
+ SDFHx1_ASAP7_75t_L flop_38 (.CLK(clk_gated), .D(link_38), .SE(scan_en), .SI(link_38), .QN(link_39));
+ INVx1_ASAP7_75t_L repair (.A(link_39), .Y(repaired));
+ SDFHx1_ASAP7_75t_SL flop_39 (.CLK(core_clk), .D(din_data[0]), .SE(scan_en), .SI(repaired), .QN(scan_out[0]));
+ SDFHx1_ASAP7_75t_L apb_first (.CLK(apb_clk), .D(apb_psel), .SE(scan_en), .SI(scan_in[1]), .QN(apb_link_0));
+ SDFHx1_ASAP7_75t_L apb_second (.CLK(apb_clk), .D(apb_link_0), .SE(scan_en), .SI(apb_link_0), .QN(apb_link_1));
+ BUFx2_ASAP7_75t_L out_buffer (.A(apb_link_1), .Y(scan_out[1]));
 endmodule
