@@ -36,10 +36,11 @@ Checks
      - Passes when
    * - scan-shift
      - ``scripts/scan_shift.py NETLIST --work DIR``
-     - every chain is traced from ``scan_in[i]`` to ``scan_out[i]`` through buffers and inverters, every flop of
-       chain 0 to 7 is clocked by ``core_clk`` and every flop of chain 8 by ``apb_clk``, every scan flop is on a
-       chain, every ``scan_out`` bit has one driver, and a random pattern comes back at every ``scan_out`` after
-       exactly the traced length with the traced polarity
+     - every chain is traced from ``scan_in[i]`` to ``scan_out[i]`` through buffers and inverters and holds its
+       expected number of flops, every flop of chain 0 to 7 is clocked by ``core_clk`` and every flop of chain 8
+       by ``apb_clk``, every scan flop is on a chain, every ``scan_out`` bit has one driver, and every bit that
+       leaves a chain after it is full matches an LFSR pattern delayed by the expected length, with the expected
+       polarity
    * - x-reset
      - ``scripts/x_reset.py design.json`` or ``NETLIST``, ``--work DIR``
      - no control output is unknown from the release of both resets to 400 ``core_clk`` cycles after the last APB
@@ -54,12 +55,59 @@ Checks
 Scan shift
 ~~~~~~~~~~
 
+The expected length of a chain comes from the number of scan flops on its clock, dealt out as the scan stitching
+deals them: chain *c* of the *k* chains on a clock with *n* scan flops holds floor((*c* + 1) *n* / *k*) minus
+floor(*c* *n* / *k*) flops. A flop's clock is found by following its ``CLK`` pin back through buffers, inverters and
+clock gates to a port. The expected length does not depend on the links, so a chain that is cut, skips a flop or
+takes a flop of another chain is measured against the length that it should have.
+
 The trace follows each chain through the netlist itself. A flop counts as a link when the net reaches its ``SI``
 pin through buffers (``BUF*``, ``HB*``) and inverters (``INV*``), and the parity counts one inversion for every
-flop (``QN`` only) and every inverter. The trace fails on a net that reaches no scan input, reaches two, loops back
-or ends on another ``scan_out`` bit. The simulation then holds ``scan_en`` at 1 and both resets inactive, and
-shifts each clock's chains on that clock alone at 10 ns, so a flop on the wrong clock cannot shift with its chain.
-The pattern is the traced length plus 64 cycles long, and every bit that has passed the whole chain is compared.
+flop (``QN`` only) and every inverter. The trace stops on a net that reaches no scan input, reaches two, loops back
+or ends on another ``scan_out`` bit. It then reports the fault and the check goes on, so that the chain is still
+shifted. Beyond a stop the links are taken as non-inverting, and the flops behind it are reported as reached from
+no ``scan_in``.
+
+The simulation holds ``scan_en`` at 1 and both resets inactive, and shifts each clock's chains on that clock alone
+at 10 ns, so a flop on the wrong clock cannot shift with its chain. Every chain gets a pattern of its own from a
+31-bit Galois LFSR (feedback mask ``0x7A5BC2E3``, period 2\ :sup:`31` - 1), seeded from ``--seed`` and run 64
+steps before use. The dense mask spreads a sparse seed over the whole register within those steps, and the period
+is far longer than any shift, so the pattern has no long runs and never repeats. A chain that is one flop short or
+long therefore cannot return it at the expected delay.
+
+Each clock shifts for twice its longest chain plus 64 cycles, which is 1,090 cycles on ``core_clk`` and 454 on
+``apb_clk`` for the final build. ``scan_out`` is sampled before every edge. Every bit that leaves after the chain is
+full is compared with the pattern bit that entered the expected length earlier, inverted when the parity is odd.
+A chain of 512 flops is compared on 578 bits, one of 513 on 577 bits and the ``apb_clk`` chain on 259, so every
+link carries more than a chain length of pattern. The bench also looks for the shortest delay and polarity at which
+the whole output returns the pattern, leaving out delays that would compare fewer than 64 bits, and reports it as
+the length found. It prints one line for each chain.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Field
+     - Meaning
+   * - ``flops expected``
+     - the expected length, from the scan flops of the chain's clock
+   * - ``found``
+     - the shortest delay at which the output returns the whole pattern, or ``none``, marked ``with the opposite
+       polarity`` when it returns it inverted
+   * - ``inverting``, ``non-inverting``
+     - the expected parity
+   * - ``bits compared``
+     - bits that left after the chain was full
+   * - ``mismatches``
+     - compared bits that differ from the pattern, an unknown value included
+   * - ``first at bit``
+     - the first mismatch, where bit 0 is the first bit compared, which entered ``scan_in`` in the first cycle
+
+The check collects every fault before it fails. The ``FAIL`` line gives the first failing chain, with its shift
+result ahead of its trace faults, and the number of faults in all. A chain cut in the middle, for example, reads::
+
+    scan-shift: FAIL: chain 0: 45 of 104 shifted bits wrong from bit 0 (no length found), broken link after
+    flop_19 (reaches no scan input and no scan_out) (2 faults in all)
 
 Four-state reset
 ~~~~~~~~~~~~~~~~
@@ -103,7 +151,8 @@ Results on the final build
    * - scan-shift
      - PASS. Chains 0 to 6 have 512 flops each and do not invert, chain 7 has 513 and inverts, chain 8 on
        ``apb_clk`` has 195 and inverts. All 4,292 scan flops are on a chain, and the 6 flops of the three reset
-       synchronizers have no scan. Every chain returned its pattern with 0 mismatches.
+       synchronizers have no scan. Every chain returned its pattern with 0 mismatches. The r09 run compared 64 or
+       65 bits of a chain.
    * - x-reset
      - PASS on the RTL (1,495 checks) and on the final netlist (1,501 checks). ``ID`` reads 0x50430104 and
        ``STATUS`` 0x2, and both bad addresses return PSLVERR.
@@ -111,6 +160,18 @@ Results on the final build
      - PASS, 12 cycles for sample 0 and 13 for sample 1
    * - slvt-share
      - PASS, 93 of 54,034 logic cells (0.17%), or 195 of 121,987 with taps, fill and decap
+
+The scan shift in its present form was run with ``make own-checks`` on the same r09 netlist. It passed with
+every chain found at its expected length and 0 mismatches in 4,882 compared bits::
+
+    PASS scan-shift: 9 chains return 4882 bits of an LFSR pattern after their expected length and polarity
+
+It took about 2.5 minutes, most of it in ``vvp``. A copy of that netlist with the ``SI`` of
+``drift.rotate[1].rotation_sum[7]$_DFF_P_``, flop 257 of chain 3, tied low failed as it should::
+
+    chain 3: 512 flops expected, none found, non-inverting, 578 bits compared, 276 mismatches, first at bit 0
+    FAIL scan-shift: chain 3: 276 of 578 shifted bits wrong from bit 0 (no length found), broken link after
+    drift.rotate[1].rotation_sum[8]$_DFF_P_ (reaches no scan input and no scan_out) (2 faults in all)
 
 The first runs of scan-shift, on the placed netlists of an earlier build, failed with two drivers on every
 ``scan_out`` bit. Synthesis drove each tied-low bit through a buffer from one tie cell, and scan stitching left that
@@ -131,11 +192,18 @@ case. The self-test takes about 10 s and is part of ``make ci``.
    * - Input
      - Expected verdict
    * - ``scan_good.v``
-     - PASS, a gated chain of three flops with a buffer and an inverter, and an ``apb_clk`` chain of two
+     - PASS, a chain of 40 flops on a gated ``core_clk`` with a buffer and an inverter, and an ``apb_clk`` chain
+       of two
    * - ``scan_broken.patch``
-     - FAIL, broken link after the second flop
+     - FAIL, the last link of chain 0 cut, broken link after ``flop_38``
+   * - ``scan_cut_middle.patch``
+     - FAIL, the ``SI`` of ``flop_20`` in the middle of chain 0 tied low, 45 of 104 shifted bits wrong and no length
+       found
+   * - ``scan_skipped_flop.patch``
+     - FAIL, the ``SI`` of ``flop_20`` on the ``QN`` of ``flop_18``, 55 of 104 shifted bits wrong and length 39
+       found
    * - ``scan_no_enable.patch``
-     - FAIL in simulation, a flop with ``SE`` tied low
+     - FAIL in simulation alone, ``flop_20`` with ``SE`` tied low
    * - ``scan_two_drivers.patch``
      - FAIL, a tie buffer beside the chain on ``scan_out[1]``
    * - ``scan_wrong_clock.patch``
@@ -163,6 +231,8 @@ Limits
 ------
 
 The checks run at zero delay, so they show neither a hold fault in the scan chains nor a race in the clock tree.
+The scan shift expects the chain lengths that the present stitching deals out, so a change of that rule must be
+made in both places.
 The latency is measured at the defaults only. The four-state simulation starts from one unknown state and one reset
 timing. The self-test shows that each check can fail on its own kind of fault. It does not show that a check finds
 every fault of that kind.

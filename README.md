@@ -119,8 +119,7 @@ The block is one flat level with no hardened block below it, so flat timing acro
   specification allows.
 - Only one exact rounding tie of a second matrix entry reaches the output (segment 7 of `drift_rounding`), so seven
   output pairs carry the test of that rounding.
-- The own simulations run at zero delay, and the scan shift compares the last 64 or 65 bits of each chain. Hold on
-  the scan paths rests on the sign-off timing.
+- The own simulations run at zero delay, so hold on the scan paths rests on the sign-off timing.
 - The tree stage sets each memory's clock buffer in its pin channel, and legalization moves it out of the blocked
   row, to the west end of the row for X0 and X1 and the east end for Y0 and Y1, up to 29 um from the pins. Clock
   slew and skew pass, but a place at the channel mouth above the row would be shorter.
