@@ -647,6 +647,11 @@ module eldfell_pce_tb;
   int gap_previous = 0;
   int gap_seen [5];
 
+  // Gap lengths between two pairs of one segment, the last bin holding every longer gap
+  localparam int GAP_SWEEP_MAX = 16;
+  localparam int LONG_GAP = 100;
+  int gap_length_seen [LONG_GAP + 1];
+
   // Core reset sequence seen by the driver and the monitor
   int rs_phase = 2;
   real rs_assert = 0.0;
@@ -731,8 +736,11 @@ module eldfell_pce_tb;
     case (mode)
       GAP_ONE: return 1;
       GAP_RANDOM: return rand_range(0, 6);
-      GAP_LONG: return (gap_pairs % 12 == 11) ? rand_range(14, 40) : 0;
-      GAP_SINGLE: return rand_range(1, 14);
+      GAP_LONG: begin
+        if (gap_mode == GAP_MIX && gap_pairs % 48 == 23) return rand_range(LONG_GAP, 6 * LONG_GAP);
+        return (gap_pairs % 12 == 11) ? rand_range(14, 40) : 0;
+      end
+      GAP_SINGLE: return 1 + (gap_pairs % GAP_SWEEP_MAX);
       default: return 0;
     endcase
   endfunction
@@ -837,6 +845,7 @@ module eldfell_pce_tb;
       else if (gap_run <= 12) gap_seen[2]++;
       else gap_seen[3]++;
       if (gap_run > 0 && gap_previous > 0) gap_seen[4]++;
+      if (drv_next != seg_start[drv_seg] && gap_run > 0) gap_length_seen[(gap_run < LONG_GAP) ? gap_run : LONG_GAP]++;
       gap_previous = gap_run;
       gap_run = 0;
       if (drv_next == seg_start[drv_seg]) seg_first_edge[drv_seg] = edges_after_release;
@@ -1974,11 +1983,27 @@ module eldfell_pce_tb;
     string kinds [5];
     kinds = '{"no gap", "gap of one cycle", "gap of 2 to 12 cycles", "gap longer than the pipeline", "burst of one pair"};
     for (int k = 0; k < 5; k++) gap_seen[k] = 0;
+    for (int k = 0; k <= LONG_GAP; k++) gap_length_seen[k] = 0;
     run_case("delay_change", GAP_MIX, 0, s);
     run_case("taps_change", GAP_MIX, 0, s);
     for (int k = 0; k < 5; k++) begin
       $display("NOTE gaps: %0d pairs after a %s", gap_seen[k], kinds[k]);
       if (gap_seen[k] < 20) fail_check($sformatf("gaps: only %0d pairs after a %s", gap_seen[k], kinds[k]));
+    end
+
+    // every length from one cycle to past the pipeline, and long gaps
+    for (int k = 1; k <= GAP_SWEEP_MAX; k++) begin
+      $display("NOTE gaps: %0d gaps of %0d cycles", gap_length_seen[k], k);
+      if (gap_length_seen[k] < 10) fail_check($sformatf("gaps: only %0d gaps of %0d cycles", gap_length_seen[k], k));
+    end
+    begin
+      int between;
+      between = 0;
+      for (int k = GAP_SWEEP_MAX + 1; k < LONG_GAP; k++) between += gap_length_seen[k];
+      $display("NOTE gaps: %0d gaps of %0d to %0d cycles, %0d of %0d cycles or more", between, GAP_SWEEP_MAX + 1,
+               LONG_GAP - 1, gap_length_seen[LONG_GAP], LONG_GAP);
+      if (between < 10) fail_check($sformatf("gaps: only %0d gaps of %0d to %0d cycles", between, GAP_SWEEP_MAX + 1, LONG_GAP - 1));
+      if (gap_length_seen[LONG_GAP] < 4) fail_check($sformatf("gaps: only %0d gaps of %0d cycles or more", gap_length_seen[LONG_GAP], LONG_GAP));
     end
   endtask
 
@@ -1988,10 +2013,19 @@ module eldfell_pce_tb;
     run_case("matrix", GAP_RANDOM, 0, s);
     cross_check_reference(s);
     check_matrix_lanes(s);
+
+    // again with gaps of every length
+    run_case("matrix", GAP_MIX, 0, s);
+    check_matrix_lanes(s);
+    phase($sformatf("matrix lanes: %0d of %0d matrix changes shown on both lanes over both streams",
+                    matrix_changes_shown, matrix_changes_total));
   endtask
 
+  int matrix_changes_total = 0;
+  int matrix_changes_shown = 0;
+
   task automatic check_matrix_lanes(int s);
-    int outputs, checked, verified, wrong;
+    int outputs, checked, verified, wrong, changes, unshown;
     bit [3:0] evidence [MAX_PERIODS];
     bit [95:0] neighbour;
     model_run(s, seg_len[s]);
@@ -1999,6 +2033,7 @@ module eldfell_pce_tb;
     for (int k = 0; k < MAX_PERIODS; k++) evidence[k] = 4'd0;
     wrong = 0;
     checked = 0;
+    unshown = 0;
     for (int p = 0; p < outputs; p++) begin
       if (!model_unit_taps[p]) continue;
       for (int half = 0; half < 2; half++) begin
@@ -2040,12 +2075,26 @@ module eldfell_pce_tb;
         end
       end
     end
+    // every boundary at which the matrix changes must be shown on both lanes
     verified = 0;
-    for (int k = 1; 8 * k + 1 < seg_len[s] - 10; k++) if (evidence[k] == 4'b1111) verified++;
+    changes = 0;
+    for (int k = 1; 8 * k + 1 < seg_len[s] - 10; k++) begin
+      if (model_matrix[k] == model_matrix[k - 1]) continue;
+      changes++;
+      if (evidence[k] == 4'b1111) verified++;
+      else if (unshown < 8) begin
+        $display("NOTE matrix lanes: change at pair %0d not shown on both lanes (evidence %b)", 8 * k, evidence[k]);
+        unshown++;
+      end
+    end
+    matrix_changes_total += changes;
+    matrix_changes_shown += verified;
     phase($sformatf("matrix lanes: %0d samples checked against the matrix of their own period, %0d against none", checked, wrong));
-    phase($sformatf("matrix lanes: at %0d boundaries both lanes provably switch between pair 8k-1 and pair 8k", verified));
+    phase($sformatf("matrix lanes: at %0d of %0d matrix changes both lanes provably switch between pair 8k-1 and pair 8k",
+                    verified, changes));
     if (wrong != 0) fail_check($sformatf("matrix lanes: %0d output samples match no matrix of their period", wrong));
-    if (verified < (seg_len[s] - 20) / 8 / 2) fail_check($sformatf("matrix lanes: only %0d boundaries shown", verified));
+    if (changes < (seg_len[s] - 20) / 8 - 4) fail_check($sformatf("matrix lanes: only %0d matrix changes in the case", changes));
+    if (verified != changes) fail_check($sformatf("matrix lanes: %0d of %0d matrix changes not shown on both lanes", changes - verified, changes));
   endtask
 
   // Delays
