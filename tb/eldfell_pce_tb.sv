@@ -1349,8 +1349,8 @@ module eldfell_pce_tb;
   endtask
 
   // APB reset: registers return to defaults, the core keeps running
-  task automatic check_register_defaults(bit defaults_flag, string what);
-    bit [31:0] status;
+  task automatic check_register_defaults(bit defaults_flag, string what, bit [31:0] other_index = 32'd0);
+    bit [31:0] status, index;
     int polls;
     reg_expect(ADDR_ID, ID_BASE + 32'(fd_taps), what);
     reg_expect(ADDR_CTRL, 32'd0, what);
@@ -1363,7 +1363,9 @@ module eldfell_pce_tb;
     end
     if (status != {29'd0, 1'b0, defaults_flag, 1'b0})
       fail_check($sformatf("%s: STATUS %h, expected %h", what, status, {29'd0, 1'b0, defaults_flag, 1'b0}));
-    reg_expect(ADDR_COMMIT_INDEX, 32'd0, what);
+    reg_read(ADDR_COMMIT_INDEX, index, 1'b0, what);
+    if (index != 32'd0 && index != other_index)
+      fail_check($sformatf("%s: COMMIT_INDEX %0d, expected 0%s", what, index, (other_index != 0) ? $sformatf(" or %0d", other_index) : ""));
     check_shadows(default_config(), what);
   endtask
 
@@ -2115,6 +2117,339 @@ module eldfell_pce_tb;
     cross_check_reference(s);
   endtask
 
+  // Resets against the commit handshake
+  // The windows are counted in clock edges from the APB write that starts a commit. Its access phase ends at A0,
+  // c1 and c2 are the request synchronizer's edges, the boundary E(R-1) is placed three edges after c1, a1 and a2
+  // are the acknowledge synchronizer's, the request falls at a3, d1 and d2 pass its fall to the core, the
+  // acknowledge falls at d3, and k1 and k2 pass that fall back, after which PENDING reads 0.
+  localparam int SWEEP_CORE = 0;
+  localparam int SWEEP_APB = 1;
+  localparam int SWEEP_BOTH = 2;
+  localparam int WINDOWS = 17;
+  localparam real EDGE_CLEARANCE = 0.03;
+
+  real hs_e0, hs_a0, hs_c1, hs_boundary, hs_a1, hs_a3, hs_d1, hs_d3, hs_k1;
+
+  function automatic void handshake_edges(real e0);
+    hs_e0 = e0;
+    hs_a0 = e0 + 2.0 * APB_PERIOD;
+    hs_c1 = next_core_edge(hs_a0);
+    hs_boundary = hs_c1 + 3.0 * core_period;
+    hs_a1 = next_apb_edge(hs_boundary);
+    hs_a3 = hs_a1 + 2.0 * APB_PERIOD;
+    hs_d1 = next_core_edge(hs_a3);
+    hs_d3 = hs_d1 + 2.0 * core_period;
+    hs_k1 = next_apb_edge(hs_d3);
+  endfunction
+
+  function automatic string handshake_window(int w, output real low, output real high);
+    case (w)
+      0: begin low = hs_e0; high = hs_e0 + APB_PERIOD; return "setup phase of the commit write"; end
+      1: begin low = hs_e0 + APB_PERIOD; high = hs_a0; return "access phase of the commit write"; end
+      2: begin low = hs_a0; high = hs_c1; return "request raised, before its first stage"; end
+      3: begin low = hs_c1; high = hs_c1 + core_period; return "request in the first core_clk stage"; end
+      4: begin low = hs_c1 + core_period; high = hs_c1 + 2.0 * core_period; return "request in the second core_clk stage"; end
+      5: begin low = hs_c1 + 2.0 * core_period; high = hs_boundary; return "request synchronized, boundary at the next edge"; end
+      6: begin low = hs_boundary; high = hs_boundary + core_period; return "acknowledge raised at the boundary"; end
+      7: begin low = hs_boundary + core_period; high = hs_a1; return "acknowledge high, before its first stage"; end
+      8: begin low = hs_a1; high = hs_a1 + APB_PERIOD; return "acknowledge in the first apb_clk stage"; end
+      9: begin low = hs_a1 + APB_PERIOD; high = hs_a3; return "acknowledge in the second apb_clk stage"; end
+      10: begin low = hs_a3; high = hs_d1; return "request dropped, before its first stage"; end
+      11: begin low = hs_d1; high = hs_d1 + core_period; return "dropped request in the first core_clk stage"; end
+      12: begin low = hs_d1 + core_period; high = hs_d3; return "dropped request in the second core_clk stage"; end
+      13: begin low = hs_d3; high = hs_d3 + core_period; return "acknowledge dropped"; end
+      14: begin low = hs_d3 + core_period; high = hs_k1; return "acknowledge low, before its first stage"; end
+      15: begin low = hs_k1; high = hs_k1 + APB_PERIOD; return "low acknowledge in the first apb_clk stage"; end
+      default: begin low = hs_k1 + APB_PERIOD; high = hs_k1 + 2.0 * APB_PERIOD; return "low acknowledge in the second stage, PENDING 0"; end
+    endcase
+  endfunction
+
+  // Distance from t to the nearest edge of either clock
+  function automatic real edge_distance(real t);
+    real core_offset, apb_offset, d;
+    core_offset = t - core_edge_at_or_before(t);
+    apb_offset = t - (next_apb_edge(t) - APB_PERIOD);
+    d = core_offset;
+    if (core_period - core_offset < d) d = core_period - core_offset;
+    if (apb_offset < d) d = apb_offset;
+    if (APB_PERIOD - apb_offset < d) d = APB_PERIOD - apb_offset;
+    return d;
+  endfunction
+
+  // A point in the window, early, late or random, with the assertion and the release clear of every edge
+  function automatic real window_point(real low, real high, int place, real length, bit at_release);
+    real step, point, first, last;
+    step = (high - low) / 4.0;
+    if (step > 0.15) step = 0.15;
+    first = low + step;
+    last = high - step;
+    case (place)
+      0: point = first;
+      1: point = last;
+      default: point = rand_real(first, last);
+    endcase
+    for (int tries = 0; tries < 200; tries++) begin
+      real t_assert;
+      t_assert = at_release ? point - length : point;
+      if (edge_distance(t_assert) >= EDGE_CLEARANCE && edge_distance(t_assert + length) >= EDGE_CLEARANCE
+          && point > low + EDGE_CLEARANCE && point < high - EDGE_CLEARANCE)
+        return t_assert;
+      point = (place == 1) ? point - 0.007 : point + 0.007;
+      if (point >= high - EDGE_CLEARANCE) point = low + 2.0 * EDGE_CLEARANCE;
+      if (point <= low + EDGE_CLEARANCE) point = high - 2.0 * EDGE_CLEARANCE;
+    end
+    return -1.0;
+  endfunction
+
+  // The commit write of a trial, which a reset may cut off
+  task automatic sweep_commit_write(output bit answered, output bit error);
+    wait (!apb_busy);
+    apb_busy = 1'b1;
+    wait_until(hs_e0 + APB_SKEW);
+    apb_psel = 1'b1;
+    apb_penable = 1'b0;
+    apb_pwrite = 1'b1;
+    apb_paddr = ADDR_CTRL;
+    apb_pwdata = 32'd1;
+    @(posedge apb_clk);
+    apb_setup_time = $realtime;
+    #(APB_SKEW);
+    apb_penable = 1'b1;
+    answered = 1'b0;
+    error = 1'b0;
+    @(negedge apb_clk);
+    if (apb_pready) begin
+      answered = 1'b1;
+      error = apb_pslverr;
+      @(posedge apb_clk);
+      apb_done_time = $realtime;
+    end else begin
+      // a transfer that an APB reset left unanswered is dropped with the master's own reset
+      if (apb_rst_n) fail_check("commit write not answered outside an APB reset");
+      repeat (2) begin
+        @(negedge apb_clk);
+        if (apb_pready) fail_check("commit write answered during an APB reset");
+      end
+    end
+    #(APB_SKEW);
+    apb_psel = 1'b0;
+    apb_penable = 1'b0;
+    apb_busy = 1'b0;
+  endtask
+
+  // STATUS after a core reset, by the apb_clk edge that samples each setup phase
+  int status_reads_at [8];
+  int status_core_reset_at [8];
+  int releases_before_apb_edge = 0;
+  int releases_after_apb_edge = 0;
+
+  task automatic sweep_accesses_after_core_reset(real t_release, int variant, string what);
+    real edge1;
+    int first, e;
+    bit low_seen;
+    bit [31:0] data;
+    bit error;
+    edge1 = next_apb_edge(t_release);
+    first = 1 + variant % 2;
+    wait (!apb_busy);
+    while (edge1 + real'(first - 1) * APB_PERIOD < $realtime + APB_SKEW) first += 2;
+    if (first == 1) wait_until(t_release + 0.001);
+    else wait_until(edge1 + real'(first - 2) * APB_PERIOD + APB_SKEW);
+
+    // back-to-back transfers from the first planned edge
+    low_seen = 1'b0;
+    for (int n = 0; n < 3; n++) begin
+      bit commit;
+      commit = (n == 0 && variant >= 2 && first <= 2);
+      apb_access(commit, commit ? ADDR_CTRL : ADDR_STATUS, commit ? 32'd1 : 32'd0, 1'b1, 0, data, error);
+      e = apb_edges_after(t_release, apb_setup_time);
+      if (commit) begin
+        if (!error) fail_check($sformatf("%s: CTRL.COMMIT at apb_clk edge %0d after the core reset returned OKAY", what, e));
+        continue;
+      end
+      status_reads_at[(e < 7) ? e : 7]++;
+      if (data[2]) status_core_reset_at[(e < 7) ? e : 7]++;
+      if (error || data[31:3] != 0 || data[1:0] != 2'b10)
+        fail_check($sformatf("%s: STATUS %h PSLVERR %0d at apb_clk edge %0d after the core reset, expected %s", what, data,
+                             error, e, reset_status_expected(e)));
+      else if (core_reset_expected(e) >= 0 && data[2] != (core_reset_expected(e) == 1))
+        fail_check($sformatf("%s: STATUS %h at apb_clk edge %0d after the core reset, expected %s", what, data, e,
+                             reset_status_expected(e)));
+      else if (low_seen && data[2])
+        fail_check($sformatf("%s: STATUS.CORE_RESET set again at apb_clk edge %0d after the core reset", what, e));
+      if (!data[2]) low_seen = 1'b1;
+    end
+  endtask
+
+  // One reset against one window of the handshake, from a random configuration and traffic
+  task automatic sweep_trial(int kind, int w, bit at_release, int trial, inout int s, output bit acted);
+    config_t first, c;
+    int r, gate, k, first_r, next_seg, old_index, setup_edges;
+    real e0, low, high, t_assert, t_release;
+    string name, what, label, response, placing, outcome;
+    bit answered, error;
+    bit [31:0] status, index;
+    label = (kind == SWEEP_CORE) ? "core reset" : (kind == SWEEP_APB) ? "APB reset" : "both resets";
+    what = $sformatf("%s trial %0d", label, trial);
+
+    // the previous reset left the core on the defaults, with nothing pending
+    if (kind != SWEEP_APB) begin
+      wait_outputs(s, 20, what);
+      read_status(status, what);
+      if (status != 32'h2) fail_check($sformatf("%s: STATUS %h on the stream after the reset, expected 2", what, status));
+      if (seg_first_edge[s] != 5)
+        fail_check($sformatf("%s: first pair after the reset at core_clk edge %0d, expected the fifth", what, seg_first_edge[s]));
+    end
+
+    // random start state
+    first = random_config(60, 1'b0);
+    own_commit_traffic(s, first, 1'b1, first_r, {what, " start"});
+    old_index = commit_index_now;
+    c = differing_config(first, 60);
+    wait_commit_idle(what);
+    write_config(c, what);
+    r = next_boundary(s, rand_range(12, 40));
+    ensure_pairs(s, r + 240);
+    gate = add_gate(seg_start[s] + r - 8);
+    wait_driver_at(gate, what);
+
+    // place the handshake and the reset
+    e0 = next_apb_edge($realtime) + 5.0 * APB_PERIOD;
+    forever begin
+      handshake_edges(e0);
+      name = handshake_window(w, low, high);
+      t_assert = -1.0;
+      if (hs_c1 - hs_a0 >= 0.05 && high - low >= 0.1)
+        t_assert = window_point(low, high, trial % 3, CORE_RESET_MIN, at_release);
+      if (t_assert > $realtime + 1.0) break;
+      e0 += APB_PERIOD;
+    end
+    t_release = t_assert + CORE_RESET_MIN;
+    placing = at_release ? "released" : "asserted";
+    phase($sformatf("%s: %s %s in the window %s (R=%0d), assert at %0.3f, release at %0.3f, %0.3f ns before apb_clk edge 1",
+                    what, label, placing, name, r, t_assert, t_release, next_apb_edge(t_release) - t_release));
+    if (next_apb_edge(t_release) - t_release < 0.2) releases_before_apb_edge++;
+    if (next_apb_edge(t_release) - t_release > APB_PERIOD - 0.2) releases_after_apb_edge++;
+    wait_reset_idle();
+    if (kind != SWEEP_APB) schedule_core_reset(t_assert, CORE_RESET_MIN, 1'b1);
+    if (kind != SWEEP_CORE) schedule_apb_reset(t_assert, APB_RESET_MIN);
+    gate_time[gate] = hs_boundary - 8.0 * core_period;
+    gate_burst[gate] = 7;
+    gate_open[gate] = 1'b1;
+
+    // the commit write, and a new segment as soon as a core reset cuts the stream
+    next_seg = s;
+    fork
+      sweep_commit_write(answered, error);
+      if (kind != SWEEP_APB) begin
+        while (!rs_cut) @(posedge core_clk);
+        next_seg = own_segment(300, $sformatf("%s sweep %0d", label, trial + 1));
+      end
+    join
+
+    // the write's response, by the edge that sampled its setup phase
+    setup_edges = int'($floor((hs_e0 + APB_PERIOD - next_apb_edge(t_assert)) / APB_PERIOD + 0.5)) + 1;
+    if (kind == SWEEP_CORE) begin
+      if (!answered) fail_check($sformatf("%s: commit write not answered", what));
+      else if (t_assert > hs_e0 + APB_PERIOD && error) fail_check($sformatf("%s: commit write before the core reset returned PSLVERR", what));
+      else if (setup_edges >= 4 && !error)
+        fail_check($sformatf("%s: commit write at apb_clk edge %0d of the core reset returned OKAY", what, setup_edges));
+    end else begin
+      if (w == 0 && answered) fail_check($sformatf("%s: commit write answered with its setup phase in the APB reset", what));
+      if (w >= 1 && !answered) fail_check($sformatf("%s: commit write not answered", what));
+      if (w >= 2 && error) fail_check($sformatf("%s: commit write before the APB reset returned PSLVERR", what));
+    end
+
+    // the core acts at the boundary unless a core reset reaches it first or the write was lost
+    if (kind == SWEEP_APB) acted = answered && !error && t_assert > hs_a0;
+    else acted = answered && !error && t_assert > hs_boundary - core_period;
+    k = add_commit(s, r, c, acted ? ACTED : NOT_ACTED);
+    response = "returned OKAY";
+    if (!answered) response = "not answered";
+    else if (error) response = "returned PSLVERR";
+    outcome = acted ? "acts at R" : "never acts";
+    $display("NOTE %s: commit write %s, the commit %s", what, response, outcome);
+
+    if (kind == SWEEP_CORE) begin
+      // first accesses after the core reset, then the registers that it keeps
+      sweep_accesses_after_core_reset(t_release, trial % 4, what);
+      reg_read(ADDR_COMMIT_INDEX, index, 1'b0, what);
+      if (!acted && index != old_index)
+        fail_check($sformatf("%s: COMMIT_INDEX %0d for a commit that never acted, expected %0d", what, index, old_index));
+      else if (acted && t_assert > hs_a3 + APB_PERIOD && index != r)
+        fail_check($sformatf("%s: COMMIT_INDEX %0d after a completed capture, expected %0d", what, index, r));
+      else if (acted && index != r && index != old_index)
+        fail_check($sformatf("%s: COMMIT_INDEX %0d, expected %0d or %0d", what, index, old_index, r));
+      commit_index_now = index;
+      check_shadows(c, {what, ": shadows kept over the core reset"});
+    end else begin
+      // first access at the fifth apb_clk edge, an attempted write during the reset
+      int waits;
+      apb_reset_pulse(t_assert, 1'b0, w >= 2 && trial % 2 == 1, what, waits);
+      read_status(status, what);
+      if (status != ((kind == SWEEP_BOTH) ? 32'h2 : 32'h0))
+        fail_check($sformatf("%s: STATUS %h after the reset, expected %0d", what, status, (kind == SWEEP_BOTH) ? 2 : 0));
+      check_register_defaults(kind == SWEEP_BOTH, {what, ": after the reset"},
+                              (kind == SWEEP_BOTH && acted && t_assert < hs_boundary) ? 32'(r) : 32'd0);
+    end
+
+    // the stream before the reset, with the commit acted or not
+    if (kind == SWEEP_APB) begin
+      wait_outputs(s, r + 40, what);
+      own_check(s, {what, " stream"});
+    end else begin
+      own_check(s, {what, " before the reset"});
+      s = next_seg;
+    end
+  endtask
+
+  task automatic reset_handshake_sweep(int kind);
+    int s, trials, acted_count;
+    bit acted;
+    string label;
+    label = (kind == SWEEP_CORE) ? "core reset" : (kind == SWEEP_APB) ? "APB reset" : "both resets";
+    end_segment_with_core_reset(RELEASE_BEFORE_EDGE, {label, " sweep"});
+    gap_mode = GAP_RANDOM;
+    s = own_segment(300, $sformatf("%s sweep 0", label));
+    core_reset_checks({label, " sweep"}, 1'b1);
+    for (int e = 0; e < 8; e++) begin
+      status_reads_at[e] = 0;
+      status_core_reset_at[e] = 0;
+    end
+    releases_before_apb_edge = 0;
+    releases_after_apb_edge = 0;
+
+    // every window with the reset asserted in it, and for a core reset also released in it
+    trials = 0;
+    acted_count = 0;
+    for (int pass = 0; pass < ((kind == SWEEP_CORE) ? 2 : 1); pass++) begin
+      for (int w = 0; w < WINDOWS; w++) begin
+        sweep_trial(kind, w, pass == 1, trials, s, acted);
+        trials++;
+        if (acted) acted_count++;
+      end
+    end
+    if (kind != SWEEP_APB) begin
+      wait_outputs(s, 20, "sweep end");
+      own_check(s, {label, " sweep last"});
+    end
+    phase($sformatf("%s sweep: %0d trials, the commit acted in %0d and never acted in %0d", label, trials, acted_count,
+                    trials - acted_count));
+
+    // STATUS read at each apb_clk edge that a core reset's release allows
+    if (kind == SWEEP_CORE) begin
+      $display("NOTE core reset released within 0.2 ns before an apb_clk edge %0d times, within 0.2 ns after one %0d times",
+               releases_before_apb_edge, releases_after_apb_edge);
+      if (releases_before_apb_edge == 0 || releases_after_apb_edge == 0)
+        fail_check("core reset sweep: no release just before or just after an apb_clk edge");
+      for (int e = 1; e <= 6; e++) begin
+        $display("NOTE STATUS read with its setup phase at apb_clk edge %0d after a core reset: %0d times, CORE_RESET 1 in %0d",
+                 e, status_reads_at[e], status_core_reset_at[e]);
+        if (e <= 5 && status_reads_at[e] == 0) fail_check($sformatf("no STATUS read at apb_clk edge %0d after a core reset", e));
+      end
+    end
+  endtask
+
   // Core reset alone
   task automatic test_core_reset();
     int s, r, first_r;
@@ -2194,6 +2529,9 @@ module eldfell_pce_tb;
       own_check(s - 1, "before long reset");
       own_check(s, "after long reset");
     end
+
+    // minimum core reset in each window of the commit handshake
+    reset_handshake_sweep(SWEEP_CORE);
   endtask
 
   // APB reset alone
@@ -2268,6 +2606,9 @@ module eldfell_pce_tb;
       if (status != 32'd0) fail_check($sformatf("%s: STATUS %h, expected 0", what, status));
       own_check(s, what);
     end
+
+    // minimum APB reset in each window of the commit handshake
+    reset_handshake_sweep(SWEEP_APB);
   endtask
 
   // Both resets together
@@ -2340,6 +2681,9 @@ module eldfell_pce_tb;
     end
     wait_outputs(s, 100, "both crossing last");
     own_check(s, "both crossing last");
+
+    // both minimum resets in each window of the commit handshake
+    reset_handshake_sweep(SWEEP_BOTH);
   endtask
 
   // Registers
