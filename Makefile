@@ -25,7 +25,7 @@ ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_R
 
 COMMON := flow/common.tcl flow/settings.tcl flow/gates.tcl constraints/eldfell_pce.func.sdc
 
-.PHONY: FORCE synth floorplan place cts route final views eco ci-flow early check-floorplan bench ci-signoff ci signoff clean model-test cases picture own-checks check-selftest
+.PHONY: FORCE synth floorplan place cts route final views update-views eco ci-flow early check-floorplan bench ci-signoff ci signoff clean model-test cases picture own-checks check-selftest
 
 # Content stamps
 # A stage reruns only when the checksum of its inputs changed. The stamp is rewritten
@@ -80,29 +80,51 @@ cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_2_route.odb
 
 # Final database and GDS
-# Stream the GDS with the platform's layer map, from the DEF's own folder
-# The technology file finds its LEFs relative to the DEF, so it is written beside it.
-$(BUILD)/6_final.gds: $(BUILD)/6_final.odb
-	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(BUILD)/klayout_tech.lef
+# Stream the GDS of a final database, the flow's or an ECO's, from the DEF beside it with the
+# platform's layer map. The technology file finds its LEFs relative to the DEF, so it is
+# written beside it.
+%/6_final.gds: %/6_final.odb
+	cp $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $*/klayout_tech.lef
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
-		--output $(BUILD)/klayout.lyt --reference-dir $(abspath $(BUILD)) \
-		--lef-files $(abspath $(BUILD))/klayout_tech.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+		--output $*/klayout.lyt --reference-dir $(abspath $*) \
+		--lef-files $(abspath $*)/klayout_tech.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 		$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
 		--map-files $(wildcard $(PLATFORM_DIR)/*map)
-	GDS_ALLOW_EMPTY=fakeregfile_128x64 klayout -zz -rd design_name=eldfell_pce -rd in_def=$(abspath $(BUILD))/6_final.def \
+	GDS_ALLOW_EMPTY=fakeregfile_128x64 klayout -zz -rd design_name=eldfell_pce -rd in_def=$(abspath $*)/6_final.def \
 		-rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
-		-rd seal_file="" -rd out_file=$(abspath $@) -rd tech_file=$(abspath $(BUILD))/klayout.lyt -rd layer_map="" \
-		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds.log
+		-rd seal_file="" -rd out_file=$(abspath $@) -rd tech_file=$(abspath $*)/klayout.lyt -rd layer_map="" \
+		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds$(if $(filter $(BUILD),$*),,_$(notdir $*)).log
+
+# The final stage writes the SPEF beside its database.
+$(BUILD)/6_final.spef: $(BUILD)/6_final.odb ;
 
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
-# Hand-off views: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC
-views: final
-	mkdir -p $(BUILD)/views
-	VIEW_CORNER=slow VIEW_MODE=func $(call stage,views)
-	VIEW_CORNER=fast VIEW_MODE=func $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_fast.log
-	VIEW_CORNER=slow VIEW_MODE=shift $(OPENROAD) flow/views.tcl 2>&1 | tee $(BUILD)/logs/views_shift.log
-	cp $(BUILD)/6_final.gds $(BUILD)/6_final.v $(BUILD)/6_final.spef $(BUILD)/views/
+# Hand-off views: GDS, LEF, Liberty by mode at SS and FF, netlist, SPEF and SDC by mode
+# VIEW_DB names the database to hand off, such as an ECO's, with its SPEF and GDS beside it.
+# The kit's extraction rules hold one corner, so one SPEF serves SS and FF.
+VIEW_DB ?= $(BUILD)/6_final.odb
+VIEW_SPEF ?= $(VIEW_DB:.odb=.spef)
+VIEW_GDS ?= $(VIEW_DB:.odb=.gds)
+VIEW_DIR ?= $(BUILD)/views
+export VIEW_DB VIEW_SPEF VIEW_DIR
+views: $(VIEW_DB) $(VIEW_SPEF) $(VIEW_GDS)
+	rm -rf $(VIEW_DIR)
+	mkdir -p $(VIEW_DIR) $(BUILD)/logs
+	for mode in func shift; do \
+		for corner in slow fast; do \
+			VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 \
+				| tee $(BUILD)/logs/views_$${mode}_$$corner.log || exit 1; \
+		done; \
+	done
+	cp $(VIEW_GDS) $(VIEW_DIR)/eldfell_pce.gds
+	cp $(VIEW_SPEF) $(VIEW_DIR)/eldfell_pce.spef
+
+# Committed abstract and timing models
+# Sign-off compares views/ with the views just built, so a new final database needs
+# these copies renewed and committed.
+update-views: views
+	cp $(VIEW_DIR)/eldfell_pce.lef $(VIEW_DIR)/eldfell_pce.*.lib views/
 
 # ECO on the routed database
 # With no script in eco/, the final database stands as it is.

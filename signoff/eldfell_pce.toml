@@ -119,6 +119,15 @@ names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register field is wider than 16 bits, and bits above a field are ignored"
 
+# Committed hand-off views, equal to the ones that make views builds
+[[rebuilt]]
+committed = "views/eldfell_pce.lef"
+built = "build/flow/views/eldfell_pce.lef"
+
+[[rebuilt]]
+committed = "views/eldfell_pce.*.lib"
+built = "build/flow/views/eldfell_pce.*.lib"
+
 # Faults of the bench's own checks
 [[fault]]
 patch = "tests/faults/status_core_reset_low.patch"
