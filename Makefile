@@ -25,7 +25,7 @@ ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_R
 
 COMMON := flow/common.tcl flow/settings.tcl flow/gates.tcl constraints/eldfell_pce.func.sdc
 
-.PHONY: FORCE synth floorplan place cts route final views update-views eco ci-flow early check-floorplan bench ci-signoff ci signoff clean model-test cases picture own-checks check-selftest
+.PHONY: FORCE synth floorplan place cts route final views update-views eco ci-flow early check-floorplan bench ci-signoff ci signoff clean model-test cases picture integration-tables own-checks check-selftest
 
 # Content stamps
 # A stage reruns only when the checksum of its inputs changed. The stamp is rewritten
@@ -214,6 +214,13 @@ model-test:
 
 cases:
 	python3 model/gen_cases.py
+
+# Layout tables of the integration notes, from the final database or another one named by TABLES_DB
+# RUN names the run that made the database, and each table carries it.
+TABLES_DB ?= $(BUILD)/6_final.odb
+integration-tables: $(TABLES_DB)
+	@if [ -z "$(RUN)" ]; then echo "integration-tables: name the run that made $(TABLES_DB), such as RUN=r09"; exit 1; fi
+	DB=$(TABLES_DB) RUN=$(RUN) $(OPENROAD) scripts/integration_tables.tcl
 
 # Layout picture of the final database, or of another one named by PICTURE_DB
 PICTURE_DB ?= $(BUILD)/6_final.odb

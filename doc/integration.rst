@@ -2,11 +2,16 @@ eldfell-pce integration notes
 =============================
 
 eldfell-pce is a flat ASAP7 macro that sits between the pattern source and the DAC serializers. The chip carries two
-instances, one for each link direction. These notes give what you need to place and connect the macro. The function
-is given in *eldfell-pce specification* and the ports and registers in *eldfell-pce ports and registers*.
+instances, one for each link direction. These notes give what you need to place, connect and time the macro. The
+function is given in *eldfell-pce specification* and the ports and registers in *eldfell-pce ports and registers*.
 
-Clocks
-------
+Every measured number below names the run that made it. The layout tables are generated from the final database by
+``make integration-tables RUN=<run>`` (``scripts/integration_tables.tcl``), which writes them to ``doc/tables/``
+with the run in each caption. The other figures are collected in `Measured figures`_ at the end, so that a new run
+changes that table and the generated ones only.
+
+Clocks and port budgets
+-----------------------
 
 .. list-table::
    :header-rows: 1
@@ -26,34 +31,87 @@ Clocks
      - Asynchronous to ``core_clk``, same uncertainty.
 
 The port budgets count from the mean clock arrival at the macro's port registers, which are all on ungated branches
-within 30 ps of that mean. Inputs on ``din`` may arrive up to 355 ps after the clock edge, and outputs on ``dout``
-have 400 ps outside the macro. APB signals have 5 ns in and out. Scan shift runs at 100 MHz on both clocks with
-``scan_en`` high, and the capture cycle uses the func constraints.
+near that mean. Inputs on ``din`` may arrive up to 355 ps after the clock edge, and outputs on ``dout`` have 400 ps
+outside the macro. APB signals have 5 ns in and out. Scan shift runs at 100 MHz on both clocks with ``scan_en`` high,
+and the capture cycle uses the func constraints.
+
+Clock latency and the timing models
+-----------------------------------
+
+``core_clk`` reaches the port registers through the macro's own tree, with the latency given in `Measured figures`_
+for each corner. The pattern source and the serializer must see the same edge at their own registers, so
+balance the chip's ``core_clk`` tree to the macro's registers and not to its pin. The timing models carry the
+latency in two ways:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Model content
+     - Use
+   * - ``min_clock_tree_path`` and ``max_clock_tree_path`` on ``core_clk`` and ``apb_clk``
+     - The insertion delay from the pin to the macro's registers, early and late. Give it to clock tree synthesis as
+       the pin's sink delay, so that the chip's tree arrives early at the macro pin by that much.
+   * - Setup, hold and clock-to-output arcs of every port
+     - Counted from the clock at the macro's pin, with the internal tree included. The setup arcs of ``din`` are
+       negative and its hold arcs positive, because the capturing registers see the edge late by the tree's latency,
+       and the ``dout`` clock-to-output includes the latency.
+
+A flat chip timing run on the netlist and SPEF needs neither, because it propagates the clock through the macro.
+The models are written without the ports' driving cells, so the arcs hold only the macro's own paths.
+
+Hold margin for flat timing
+---------------------------
+
+In a flat chip timing run, hold inside a block reads 4 to 6 ps worse than in the block's own sign-off. The macro
+must therefore keep a hold slack of at least +6 ps at FF in its own sign-off, in both modes, so that flat timing
+stays above zero. Compare the hold slack at FF in `Measured figures`_ with this margin before you take a release.
 
 Resets
 ------
 
-Each reset acts on its own domain alone. Both are asserted asynchronously and released through a synchronizer
-inside the macro, and both clocks must run throughout either reset.
+Each reset acts on its own domain alone. Both are asserted asynchronously and released through a synchronizer inside
+the macro, and both clocks must run throughout either reset. A power-up sequence is as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 30 54
+   :widths: 8 92
+
+   * - Step
+     - Action
+   * - 1
+     - Start ``core_clk`` and ``apb_clk`` and hold ``scan_en`` low.
+   * - 2
+     - Pull ``core_rst_n`` and ``apb_rst_n`` low, in either order. Keep ``din_valid`` and ``apb_psel`` low.
+   * - 3
+     - Hold each reset low for at least its minimum time (table below).
+   * - 4
+     - Release the resets, in either order.
+   * - 5
+     - Wait the time after release before the first pair or transfer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 56
 
    * - Reset
      - Minimum low time
      - After release
    * - ``core_rst_n``
      - 4 ``apb_clk`` and 8 ``core_clk`` periods, 40 ns in func mode
-     - ``din_valid`` low at the first four ``core_clk`` rising edges. The first pair may come at the fifth.
+     - ``din_valid`` low at the first four ``core_clk`` rising edges. The first pair may come at the fifth edge and is
+       then accepted as pair 0 whichever way the synchronizer resolves. ``STATUS.CORE_RESET`` falls after the second,
+       third or fourth ``apb_clk`` edge, and a write of 1 to ``CTRL.COMMIT`` is accepted from the fifth. Before that
+       it returns PSLVERR.
    * - ``apb_rst_n``
      - 4 ``apb_clk`` periods, 40 ns
      - ``apb_psel`` low at the first four ``apb_clk`` rising edges. The first transfer may start at the fifth.
 
 A core reset clears the stream and the impairment state and puts the core back on the default configuration. Pairs
-presented while it is low are ignored. An APB reset returns the registers to their defaults and leaves the stream
-running on the configuration last committed. The APB master must be reset with ``apb_rst_n``, because the macro
-drops a write that is in progress when the reset starts. In shift mode both resets are held inactive.
+presented while it is low are ignored, and the first ten pairs after it give no output. An APB reset returns the
+registers to their defaults and leaves the stream running on the configuration last committed. The APB master must
+be reset with ``apb_rst_n``, because the macro drops a write that is in progress when the reset starts. In shift mode
+both resets are held inactive.
 
 Sample stream
 -------------
@@ -63,19 +121,26 @@ only on accepted pairs, so its output depends on the pair sequence alone.
 
 On an unbroken stream with zero programmed delay a sample takes 12 ``core_clk`` cycles from ``din_data`` to
 ``dout_data``, or 13 when the fast-axis offset moves it into the next output pair. The block is built with
-``FD_TAPS`` 4, so sample 0 takes 12 cycles and sample 1 takes 13. Plan for 13 cycles, which is also what the
-bench measures. Because nothing moves without a new pair, output pair ``n`` leaves only once input pair ``n + 10``
-has arrived.
+``FD_TAPS`` 4, so sample 0 takes 12 cycles and sample 1 takes 13. Plan for 13 cycles, which is also what the bench
+measures. Because nothing moves without a new pair, output pair ``n`` leaves only once input pair ``n + 10`` has
+arrived.
 
-If you need the full response of the last useful pair of a burst, follow it with
+If you need the full response of the last useful pair of a burst, follow it with ``10 + floor((D + FD_TAPS) / 2)``
+more pairs, where ``D`` is the larger of ``DELAY_X`` and ``DELAY_Y``. The values of the trailing pairs do not matter
+for the pairs before them.
 
-::
+.. list-table:: Trailing pairs at ``FD_TAPS`` 4
+   :header-rows: 1
+   :widths: 50 50
 
-    10 + floor((D + FD_TAPS) / 2)
-
-more pairs, where ``D`` is the larger of ``DELAY_X`` and ``DELAY_Y``. With the four taps of the block that is 12
-pairs at zero delay and 266 at the largest delay of 509 samples. The values of the trailing pairs do not matter for
-the pairs before them.
+   * - Largest programmed delay ``D``, samples
+     - Trailing pairs
+   * - 0
+     - 12
+   * - 100
+     - 62
+   * - 509 (the largest)
+     - 266
 
 Configuration
 -------------
@@ -91,78 +156,168 @@ Physical integration
 Outline and pins
 ~~~~~~~~~~~~~~~~
 
-The outline is a rectangle of about 1.5:1, long sides north and south. It is frozen with the RTL: the die is
-149.364 x 100.170 um, with a core of 147.204 x 98.010 um and a margin of 1.08 um.
+The outline is a rectangle of about 1.5:1, long sides north and south, frozen with the RTL. The four SRAMs stand in
+one row on the south edge of the core, so no pin is there. Place the macro with the pattern source on its west side
+and the serializer path on its east side. Positions are in um from the south-west corner of the die.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 12 14 74
+.. include:: tables/outline.rst
 
-   * - Side
-     - Layer
-     - Pins
-   * - west
-     - M4
-     - ``din_valid``, ``din_data[63:0]``, sample 0 in the south half and sample 1 in the north half
-   * - east
-     - M4
-     - ``dout_valid``, ``dout_data[63:0]``, in the same order as the west side
-   * - north
-     - M5
-     - ``apb_clk``, ``apb_rst_n`` and the ``apb_p*`` signals
-   * - south
-     - M5
-     - ``core_clk`` near the middle, ``core_rst_n``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``, all west of
-       the SRAM row
+Every signal pin is a stub of the layer's minimum width that reaches 0.192 um into the die, on M4 on the west and
+east edges and on M5 on the north and south edges. The table gives each group in its order along the edge, and the
+LEF gives each pin's exact shape.
 
-Place the macro with the pattern source on its west side and the serializer path on its east side. The SRAM row
-lies flush with the south edge of the core from x = 74.682 um to x = 132.314 um, so no pin is there.
+.. include:: tables/pins.rst
 
 Routing over the macro
 ~~~~~~~~~~~~~~~~~~~~~~
 
 The macro routes its signals on M1 to M7 and uses M8 and M9 for its power grid. Top-level buses may cross it on M7
-only, in the reserved stripes. There are 16 vertical stripes of 49 M7 tracks, one every 145 tracks (9.28 um),
-centred in the die. Stripe ``i`` (0 to 15) covers ``x = 3.520 + 9.28 i`` um to ``x = 6.624 + 9.28 i`` um from the
-west edge of the die, over the full height. That is 784 of the 2,334 M7 tracks (33.6%). The flow blocks the stripes
-for the macro's M7 wires and its V6 and V7 vias, and the macro's M7 power straps sit in the parts between them. The
-LEF obstructs M1 to M9 over the whole macro except these stripes on M7.
+only, in the reserved stripes below, which run over the full height of the die. The flow blocks the stripes for the
+macro's own M7 wires and its V6 and V7 vias, and the macro's M7 power straps sit in the parts between them. The LEF
+obstructs M1 to M9 over the whole macro except these stripes on M7, so your router sees them as free tracks.
+
+.. include:: tables/reserved_stripes.rst
 
 Power
 ~~~~~
 
-The supply pins ``VDD`` and ``VSS`` are the M9 straps of the macro's mesh. They are vertical, 1.6 um wide and repeat
-every 10.8 um. Connect the chip grid to them from above. The macro's static drop limit is 2% of the supply on each
-net, measured from its M9 pins, with 4 mW assumed for each of the four SRAMs. Your grid's drop down to those pins adds
-to it, so budget the chip's share separately.
+The supply pins ``VDD`` and ``VSS`` are the vertical M9 straps of the macro's mesh. Connect the chip grid to them
+from above, on every strap.
+
+.. include:: tables/supply_pins.rst
+
+The macro's static drop limit is 2% of the supply on each net, measured from its M9 pins. The analysis feeds each net
+at all of its M9 pin straps as ideal sources and solves the drop down to the cell and SRAM pins at the workload's
+power. Your grid's drop down to those pins adds to it, so budget the chip's share separately. The figures rest on the
+SRAM power estimate described under `Estimates`_.
 
 Hand-off views
 --------------
 
-``make views`` builds these views from the final database into ``build/flow/views/``. Each timing model is
-written in a session with only its own corner and the func constraints loaded, and without the ports' driving
-cells, so that the fast model keeps the fast clock-to-output and hold at the top is not flattered. Each mode's SDC
-is written in a session of its own.
+``make views`` builds the views into ``build/flow/views/`` from the final database. ``VIEW_DB`` names another
+database, such as an ECO's, and the SPEF and GDS are taken from beside it (``VIEW_SPEF`` and ``VIEW_GDS`` override
+them). Each mode and corner is written in an OpenROAD session of its own, with only that corner's libraries and that
+mode's constraints loaded.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 84
+   :widths: 16 34 50
 
    * - View
+     - File
      - Content
    * - GDS
+     - ``eldfell_pce.gds``
      - the routed macro. The kit has no layout for the SRAM, so the four SRAM instances are empty cells of that name.
    * - LEF
-     - ``eldfell_pce.lef``: outline, pins, obstructions and the open M7 stripes
+     - ``eldfell_pce.lef``
+     - outline, pins, obstructions and the open M7 stripes
    * - Liberty
-     - ``eldfell_pce_slow.lib`` and ``eldfell_pce_fast.lib``: timing model of the macro at SS and FF in func mode
+     - ``eldfell_pce.func.ss.lib``, ``eldfell_pce.func.ff.lib``, ``eldfell_pce.shift.ss.lib``,
+       ``eldfell_pce.shift.ff.lib``
+     - timing model of the macro for each mode at SS and FF, library ``eldfell_pce_<mode>_<corner>``
    * - Netlist
-     - the final Verilog netlist with the scan chains stitched
+     - ``eldfell_pce.v``
+     - the netlist of the database with the scan chains stitched, without fill, tap and decap cells
    * - SPEF
-     - parasitics extracted from the final layout
+     - ``eldfell_pce.spef``
+     - parasitics extracted from the final layout. The kit's extraction rules hold one corner, so this one file
+       serves SS and FF.
    * - SDC
-     - ``eldfell_pce.func.sdc`` and ``eldfell_pce.shift.sdc``, the constraints of each mode as the timer read them
+     - ``eldfell_pce.func.sdc``, ``eldfell_pce.shift.sdc``
+     - the constraints of each mode as the timer read them
 
-The SRAM has a typical view only. Its timing carries a 10% derate at every corner, and every timing figure that rests
-on it, in the Liberty and in the run reports, is an estimate. The same holds for the IR figures, which rest on the
-assumed 4 mW for each SRAM.
+The project's SDC takes its port budgets from a helper of the build machine that picks the register nearest the mean
+clock arrival. The hand-off SDC holds the result instead, as a ``-reference_pin`` on each input and output delay, so
+it sources nothing and reads in any SDC reader that accepts reference pins. The pins are picked at SS, and at FF the
+port slacks differ from those of the project's own SDC by about 1 ps.
+
+The LEF and the four timing models are also kept in ``views/`` in the repository, each with a first line that names
+its generator. Sign-off compares them with the ones just built, so after a run that changes the final database you
+renew them with ``make update-views`` and commit them. The views carry no date and no path of the build machine, so
+two builds from one database give the same bytes.
+
+If you time shift mode in OpenSTA with the kit's sequential libraries, note that the clock gates' falling
+``CLK`` to ``GCLK`` arc carries the condition ``(ENA) + (!ENA * SE)``. With ``scan_en`` held at 1 the timer takes it
+for false and drops every path through a clock gate. The views stage reads copies of those libraries without that
+condition, and you need the same for your own shift timing.
+
+Estimates
+---------
+
+The SRAM (``fakeregfile_128x64``) has a typical view only, and no power figure of its own from silicon. Every figure
+that rests on it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Figure
+     - Basis
+   * - SRAM timing
+     - The typical view is read at SS and FF, with a derate of 10% early and late on its arcs and its checks, in the
+       sign-off timing and in the timing models.
+   * - Power
+     - The SRAM view's own power at the workload's activity, plus 4 mW assumed for each of the four SRAMs.
+   * - Static IR drop
+     - The same power, so each SRAM draws its view's own power and the assumed 4 mW through its pins.
+
+Measured figures
+----------------
+
+The figures come from the sign-off run of the final database and from the timing models that ``make views`` writes
+from it. Slack is in ps with 5% OCV, the 10% SRAM derate and the clock uncertainty in.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 38 10 14
+
+   * - Figure
+     - Value
+     - Run
+     - Source
+   * - Setup slack at SS
+     - +9.8 ps (func), +530.9 ps (shift)
+     - r09
+     - sign-off
+   * - Hold slack at FF
+     - +0.95 ps in both modes, against the +6 ps that flat timing needs
+     - r09
+     - sign-off
+   * - Mean ``core_clk`` arrival at the registers
+     - 267.2 ps at SS, 196.8 ps at TT, 157.5 ps at FF
+     - r09
+     - sign-off
+   * - Mean ``apb_clk`` arrival at the registers
+     - 191.6 ps at SS, 139.4 ps at TT, 110.3 ps at FF
+     - r09
+     - sign-off
+   * - ``core_clk`` port registers from the mean
+     - at most 24.4 ps at SS and 21.3 ps at FF, 43 ps of skew over all registers
+     - r09
+     - sign-off
+   * - ``core_clk`` clock tree path, early to late
+     - 240.0 to 325.8 ps at SS, 141.1 to 200.5 ps at FF
+     - r09
+     - func models
+   * - ``apb_clk`` clock tree path, early to late
+     - 180.6 to 207.7 ps at SS, 104.2 to 123.0 ps at FF
+     - r09
+     - func models
+   * - ``din`` setup and hold arcs
+     - setup -142.5 to -87.4 ps and hold 140.5 to 178.0 ps at SS, setup -94.4 to -59.5 ps and hold 93.5 to 117.4 ps
+       at FF
+     - r09
+     - func models
+   * - ``dout`` clock-to-output at 11.5 fF
+     - 432.1 to 504.1 ps at SS, 245.3 to 281.1 ps at FF
+     - r09
+     - func models
+   * - Power of the workload at TT
+     - 69.4 mW, of which 38.6 mW in the SRAMs (22.6 mW of their view, 16 mW assumed), an estimate
+     - r09
+     - sign-off
+   * - Static IR drop
+     - ``VDD`` 1.01% (7.1 mV), ``VSS`` 1.54% (10.8 mV) of 0.7 V, an estimate
+     - r09
+     - sign-off
