@@ -109,7 +109,7 @@ VIEW_GDS ?= $(VIEW_DB:.odb=.gds)
 VIEW_DIR ?= $(BUILD)/views
 export VIEW_DB VIEW_SPEF VIEW_DIR
 views: $(VIEW_DB) $(VIEW_SPEF) $(VIEW_GDS)
-	rm -rf $(VIEW_DIR)
+	rm -f $(VIEW_DIR)/eldfell_pce.*
 	mkdir -p $(VIEW_DIR) $(BUILD)/logs
 	for mode in func shift; do \
 		for corner in slow fast; do \
