@@ -25,7 +25,7 @@ ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_R
 
 COMMON := flow/common.tcl flow/settings.tcl flow/gates.tcl constraints/eldfell_pce.func.sdc
 
-.PHONY: FORCE synth floorplan place cts route final views eco ci-flow early check-floorplan bench ci-signoff ci signoff clean model-test cases picture own-checks check-selftest
+.PHONY: FORCE synth floorplan place cts route final views eco ci-flow early check-floorplan bench ci-signoff ci signoff clean model-test cases picture own-checks check-selftest check-broadcast-selftest
 
 # Content stamps
 # A stage reruns only when the checksum of its inputs changed. The stamp is rewritten
@@ -151,17 +151,20 @@ signoff: final views eco
 	echo "make signoff passed"
 
 # Project's own checks on the final build
-# NETLIST and DB name the netlist and database to check. NETLIST is set for this target
+# NETLIST, DB and SPEF name the netlist, database and parasitics to check. NETLIST is set for this target
 # alone, because elsewhere it names the synthesized netlist.
 CHECKS_WORK ?= build/checks
 DB ?= $(BUILD)/6_final.odb
+SPEF ?= $(BUILD)/6_final.spef
 own-checks: NETLIST = $(BUILD)/6_final.v
-OWN_CHECKS := scan-shift x-reset-rtl x-reset latency slvt-share
+OWN_CHECKS := scan-shift x-reset-rtl x-reset latency slvt-share broadcast-timing
+BROADCAST_TIMING = DB=$(DB) SPEF=$(SPEF) openroad -no_init -threads 4 -exit scripts/broadcast_timing.tcl
 own_check_scan-shift = python3 scripts/scan_shift.py $(NETLIST) --work $(CHECKS_WORK)/own/scan_shift
 own_check_x-reset-rtl = python3 scripts/x_reset.py design.json --work $(CHECKS_WORK)/own/x_reset_rtl
 own_check_x-reset = python3 scripts/x_reset.py $(NETLIST) --work $(CHECKS_WORK)/own/x_reset
 own_check_latency = python3 scripts/latency.py $(NETLIST) --work $(CHECKS_WORK)/own/latency
 own_check_slvt-share = python3 scripts/slvt_share.py $(DB) --threads 4
+own_check_broadcast-timing = $(BROADCAST_TIMING)
 own-checks:
 	@rm -rf $(CHECKS_WORK)/own && mkdir -p $(CHECKS_WORK)/own
 	@export CHECK_CELL_MODELS=$(abspath $(CHECKS_WORK))/own/cells.v; \
@@ -182,6 +185,41 @@ own-checks:
 check-selftest:
 	rm -rf $(CHECKS_WORK)/selftest
 	python3 scripts/check_selftest.py $(CHECKS_WORK)/selftest
+
+# Self-test of the broadcast timing check on the routed database
+# Each case is the functional SDC as it stands (good) or with one patch of tests/checks,
+# run in the slow functional session only. A bad case passes when the check fails with
+# the expected words in its verdict. The check needs a routed database, so this target
+# stays out of check-selftest and CI.
+BROADCAST_CASES := good:PASS broadcast_matrix_multicycle:set_multicycle_path broadcast_taps_false_path:set_false_path
+check-broadcast-selftest:
+	@rm -rf $(CHECKS_WORK)/broadcast && mkdir -p $(CHECKS_WORK)/broadcast
+	@failed=""; \
+	for case in $(BROADCAST_CASES); do \
+		name=$${case%%:*}; expected=$${case#*:}; sdc=constraints/eldfell_pce.func.sdc; \
+		echo "== $$name"; \
+		if [ $$name != good ]; then \
+			sdc=$(CHECKS_WORK)/broadcast/$$name.sdc; \
+			if ! patch -s -r /dev/null -o - constraints/eldfell_pce.func.sdc tests/checks/$$name.patch > $$sdc; then \
+				echo "FAIL $$name: the patch does not apply"; failed="$$failed $$name"; continue; \
+			fi; \
+		fi; \
+		FUNC_SDC=$$sdc BROADCAST_SESSIONS="{slow func max}" $(BROADCAST_TIMING) > $(CHECKS_WORK)/broadcast/$$name.log 2>&1; \
+		status=$$?; \
+		verdict=$$(grep -E '^broadcast-timing: (PASS|FAIL):' $(CHECKS_WORK)/broadcast/$$name.log | tail -1); \
+		if [ $$expected = PASS ]; then \
+			[ $$status = 0 ] && [[ "$$verdict" == *": PASS: "* ]] && good=1 || good=0; \
+		else \
+			[ $$status = 1 ] && [[ "$$verdict" == *": FAIL: "*"$$expected"* ]] && good=1 || good=0; \
+		fi; \
+		if [ $$good = 1 ]; then \
+			echo "ok   $$name: $$verdict"; \
+		else \
+			echo "FAIL $$name: expected $$expected, got exit $$status: $$verdict"; failed="$$failed $$name"; \
+		fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-broadcast-selftest failed:$$failed"; exit 1; fi; \
+	echo "check-broadcast-selftest passed"
 
 clean:
 	rm -rf $(BUILD) build/signoff/eldfell_pce build/signoff/eldfell_pce.early
