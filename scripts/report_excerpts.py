@@ -47,18 +47,31 @@ def congestion(log):
     return "\n".join(table)
 
 
+def broadcast_summary(log):
+    # Keep the summary table, the problems and the verdict of the broadcast timing check
+    lines = log.splitlines()
+    starts = [index for index, line in enumerate(lines) if line == "broadcast-timing: summary"]
+    verdicts = [index for index, line in enumerate(lines) if re.match(r"broadcast-timing: (PASS|FAIL):", line)]
+    if not starts or not verdicts or verdicts[-1] < starts[-1]:
+        fail("the broadcast-timing log has no summary followed by a verdict")
+    return "\n".join(line[len("broadcast-timing: "):] for line in lines[starts[-1]:verdicts[-1] + 1])
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("signoff", type=pathlib.Path, help="sign-off output folder")
     parser.add_argument("flow", type=pathlib.Path, help="flow build folder")
     parser.add_argument("run", help="run name, such as r08")
     parser.add_argument("out", type=pathlib.Path, help="folder for the excerpts")
+    parser.add_argument("--own-checks", type=pathlib.Path, help="work folder of make own-checks, for the broadcast timing summary")
     args = parser.parse_args()
 
     report = json.loads(read(args.signoff / "report.json"))
     checks = report["checks"]
     header = (f"Excerpt of run {args.run}, written by scripts/report_excerpts.py from the sign-off reports "
               "and the flow logs.\n\n")
+    own_header = (f"Excerpt of run {args.run}, written by scripts/report_excerpts.py from the log of "
+                  "make own-checks.\n\n")
     args.out.mkdir(parents=True, exist_ok=True)
 
     # Write the worst setup path at SS and the worst hold path at FF
@@ -95,6 +108,13 @@ def main():
     lines = [f"{item['status']:5} {item['name']}: {item.get('text', '')}" for item in checks["ir"]["items"]]
     lines += [f"note: {note}" for note in checks["ir"].get("notes", [])]
     (args.out / f"{args.run}_ir.txt").write_text(header + "\n".join(lines) + "\n")
+
+    # Write the summary of the broadcast timing check
+    if args.own_checks:
+        print("report-excerpts: broadcast timing")
+        summary = broadcast_summary(read(args.own_checks / "broadcast-timing.log"))
+        (args.out / f"{args.run}_broadcast.txt").write_text(
+            own_header + summary + "\n")
     print(f"report-excerpts: PASS: excerpts of {args.run} in {args.out}")
 
 
