@@ -71,7 +71,7 @@ $(eval $(call openroad_stage,3_3_place,$(BUILD)/3_2_scan_stitch.odb,place))
 $(eval $(call openroad_stage,4_cts,$(BUILD)/3_3_place.odb,cts))
 $(eval $(call openroad_stage,5_1_global_route,$(BUILD)/4_cts.odb,global_route))
 $(eval $(call openroad_stage,5_2_route,$(BUILD)/5_1_global_route.odb,detail_route))
-$(eval $(call openroad_stage,5_3_hold,$(BUILD)/5_2_route.odb,hold_repair))
+$(eval $(call openroad_stage,5_3_hold,$(BUILD)/5_2_route.odb flow/extract.tcl,hold_repair))
 $(eval $(call openroad_stage,6_final,$(BUILD)/5_3_hold.odb,final))
 
 floorplan: $(BUILD)/2_3_pdn.odb

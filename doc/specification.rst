@@ -673,7 +673,11 @@ Modes and scan
 
 ``scan_en`` drives the test enable of every clock gate, so every gated clock runs in shift mode. Full scan uses nine
 chains, stitched by location after synthesis. Chains 0 to 7 are on ``core_clk`` (``scan_in[7:0]`` and
-``scan_out[7:0]``) and chain 8 is on ``apb_clk``. No chain ends on the first stage of a synchronizer. The reset
+``scan_out[7:0]``) and chain 8 is on ``apb_clk``. The flip-flops of a clock are split into vertical strips of
+equal count, one chain to a strip, and each link goes to the nearest flip-flop behind the same clock gate while one
+lies within 25 um. A link between two gated branches sees their skew at the fast corner and needs hold buffers, so
+the chains cross between branches 78 times in all (1,012 times in run r09). No chain ends on the first stage of a
+synchronizer. The reset
 synchronizers are the only flip-flops outside the chains, because their asynchronous reset has no scan form. In the
 RTL ``scan_out`` is tied low and ``scan_in`` is unused. The capture cycle of a scan test runs with ``scan_en`` low
 and is timed by the func mode.
@@ -846,6 +850,13 @@ holds 168 vertical M3 tracks and 126 vertical M5 tracks, 294 in all, so the nets
 for vias, jogs and the M5 power straps. The hold buffers of the SRAM inputs sit at the channel mouth, outside the
 blockage.
 
+The clock pins are the exception. In MX they lie 1.8 um above the macro's south edge, at the foot of the channel, far
+from its mouth. The lowest row of each channel is therefore kept open for the macro's clock buffer. It starts and ends
+1.08 um from the macros on either side, and blockages cover it except at a tap at its west end and the buffer's place
+at its east end, 1.08 um from the clock pins. The M5 straps of the core grid start 0.942 um from the core's west edge,
+which puts one ``VSS`` and ``VDD`` pair into every channel clear of the macros' 1 um grid halo, where it feeds the
+row's rails.
+
 The row starts at the middle of the core with the channel of X0 and runs east. Each channel and macro take
 6.048 + 8.36 = 14.408 um, so the row is 57.632 um long.
 
@@ -961,8 +972,8 @@ Clock tree
 The ``core_clk`` tree starts at the pin near the middle of the south edge. Clock gates sit with the register groups
 they gate, one for each stage in each region, and their enables come from the nearest ``adv`` replica. The SRAM
 clock pins hang on the register tree, not on a separate macro tree. Each SRAM has a clock buffer of its own, driven from
-the same net as the nearest leaf buffer of its gated branch. The pin channels are blocked for placement, so the
-buffers of X0 and X1 stand at the west end of the SRAM row and those of Y0 and Y1 at its east end. The port registers are on ungated branches.
+the same net as the nearest leaf buffer of its gated branch, and stands in the open row at the foot of the SRAM's pin
+channel, a few um from its clock pins. The port registers are on ungated branches.
 
 Verification
 ------------

@@ -22,13 +22,14 @@ report_corners "global routing"
 repair_design -slew_margin 15 -cap_margin 15
 
 # Repair timing on the routed estimates, setup at the slow corner and hold at the fast one
-# Detailed routing lost 16 ps against the global route's estimate in run r08, so setup is
-# repaired to a margin of 20 ps.
+# Detailed routing lost 16 ps of setup against the global route's estimate in run r08 and
+# 4.2 ps of hold at FF in run r10, so setup is repaired to a margin of 20 ps and hold to
+# 13 ps. The hold stage on the routed block repairs what routing takes beyond that.
 unset_dont_use [get_lib_cells *_ASAP7_75t_$vt_fast]
 repair_timing -setup -setup_margin 20 -repair_tns 100
 limit_fast_vt
 set_dont_use [get_lib_cells *_ASAP7_75t_$vt_fast]
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 13
 detailed_placement -max_displacement {60 60}
 check_placement
 global_connect
@@ -47,3 +48,4 @@ check_supplies
 check_constrained
 report_corners "global routing repair"
 write_db $build_dir/5_1_global_route.odb
+write_guides $build_dir/5_1_global_route.guide

@@ -12,14 +12,15 @@ read_constraints func
 free_scan_enable
 
 # Time the routed block on extracted parasitics
-# New nets get placement estimates until they are routed. Detailed routing took about 4 ps of the 5 ps hold margin that global routing had left
-# at the fast corner (run r09), so hold is repaired again on the extracted wires.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/reports/5_2_route.spef
+# Extraction drops the router's patches from the wires it reads, and a detailed route on
+# such wires ended with 594,000 violations (run r10), so it runs in a session of its own.
+# New nets get placement estimates until they are routed.
+set spef $build_dir/reports/5_2_route.spef
+exec env EXTRACT_DB=$build_dir/5_2_route.odb EXTRACT_SPEF=$spef \
+    openroad -no_init -threads [ord::thread_count] -exit $project_root/flow/extract.tcl >@ stdout 2>@ stderr
 estimate_parasitics -placement
 foreach scene {slow fast} {
-    read_spef -corner $scene $build_dir/reports/5_2_route.spef
+    read_spef -corner $scene $spef
 }
 report_corners "detailed routing"
 

@@ -166,6 +166,7 @@ if {![info exists ::env(BROADCAST_SESSION)]} {
 lassign $::env(BROADCAST_SESSION) scene mode delay
 set label "$scene $mode"
 source $project_root/flow/common.tcl
+source $project_root/flow/one_corner.tcl
 
 proc stop {message} {
     say "$::label: error: $message"
@@ -173,14 +174,12 @@ proc stop {message} {
 }
 
 # Read the database and one corner
+# The corner's libraries are read as the views stage reads them, so that shift mode times
+# the registers behind the clock gates.
 set start [clock seconds]
 read_db $::env(DB)
 source $platform_dir/liberty_suppressions.tcl
-define_corners $scene
-foreach file [corner_libraries [dict get {slow SS fast FF} $scene]] {
-    read_liberty -corner $scene $file
-}
-read_liberty -corner $scene $macro_lib
+read_one_corner $scene
 set_parasitics
 read_spef -corner $scene $::env(SPEF)
 set ::clock_tree_built 1
