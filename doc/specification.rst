@@ -1018,3 +1018,30 @@ hardened levels below it, so timing across a hierarchy does not apply.
 
 The timing, power and drop figures rest on the typical-only SRAM view with its 10% derate and the assumed 4 mW for
 each SRAM, so they are estimates.
+
+Surviving mutants
+~~~~~~~~~~~~~~~~~
+
+Two mutants of the control logic survive every bench run. Neither changes an output for any input, so no test can
+show them. A one-off comparison of each against the design, which is not part of the bench, ran 1.1 million cycles with 400 core resets, random
+``din_valid`` on every edge (the four forbidden edges after a release included) and delays up to 509, and found no
+difference in the output stream.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - Mutant
+     - Why no output shows it
+   * - ``pce_delay_line.v:50``, the X delay line's ``write_enable_upper`` loads 1 in reset
+     - While the delay line is in reset its clock gate is open, so X1 is written on every reset edge, and the stale
+       enable writes X1 row 0 once more at the first ``adv`` edge after the reset. The fill count restarts at zero
+       and the fill mask passes only words written since the reset, and every such row gets its own word at its
+       write edge before any read can select it. The read enables are held low through the reset, so no read meets
+       these writes.
+   * - ``eldfell_pce.v:158``, ``adv_delay_y`` ignores ``delay_y_reset``
+     - During a core reset the Y delay line's clock gates are already open through the reset copy. The only
+       difference is one more Y delay-line edge when the reset copy releases, and only if ``din_valid`` is high at
+       that edge, which the specification forbids. Even then the stage's valid bit is 0, every register with a reset
+       keeps its value and both SRAM enables are low. Only ``write_word`` loads, and it reaches an SRAM only with a
+       write enable loaded at the same edge, so the value is overwritten before use.
