@@ -13,9 +13,10 @@ a limit. Bench runs are named by their ``+test=`` argument and model tests by th
 checks ``signoff slack``, ``signoff grid`` and ``ir``, ``signoff clocks`` and ``signoff gatesim``. Runs of the flow
 are named as in runs/.
 
-All eleven bench runs pass, and the 44 model tests pass. Run r09 took the frozen RTL to GDS and passed the whole
-sign-off (``make signoff``), with the scan shift simulation, the four-state simulation and ``check-floorplan`` on the
-final database. The timing figures rest on the typical-only SRAM view, so they are estimates.
+All eleven bench runs pass, and the 44 model tests pass. Run r12 took the frozen RTL from a clean checkout to GDS
+and passed the whole sign-off (``make signoff``), with the own checks (scan shift, four-state reset, latency, SLVT
+share, broadcast timing) and ``check-floorplan`` on the final database. The timing figures rest on the typical-only
+SRAM view, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -35,9 +36,10 @@ final database. The timing figures rest on the typical-only SRAM view, so they a
      - serious
      - Every clock gate is enabled during its domain's reset (enable OR the local reset copy), with ``scan_en`` on
        its test enable. Each reset's minimum length covers two gated edges.
-     - ``+test=core_reset``, ``+test=apb_reset``, the four-state reset simulation, ``signoff gatesim`` from random
+     - ``+test=core_reset``, ``+test=apb_reset`` and ``+test=both_resets`` (minimum-length resets in each cycle of
+       the commit handshake, from a random state), the four-state reset simulation, ``signoff gatesim`` from random
        and all-ones starts
-     - passes, four-state simulation and ``signoff gatesim`` pass in r09
+     - passes, four-state simulation and ``signoff gatesim`` pass in r12
    * - R2
      - A gated S0 loads one cycle late and drops the first pair of a burst. A ``dout_valid`` enabled by ``adv``
        stays high through a gap, and one equal to a delayed ``adv`` sends the cleared pipeline after a reset as ten
@@ -104,14 +106,14 @@ final database. The timing figures rest on the typical-only SRAM view, so they a
      - A core reset loads the defaults into the working configuration, and ``STATUS.DEFAULTS`` shows that no commit
        has acted since.
      - ``signoff gatesim`` from all ones, ``+test=core_reset`` (traffic without a commit after the reset)
-     - passes, ``signoff gatesim`` passes in r09
+     - passes, ``signoff gatesim`` passes in r12
    * - R9
      - The grid had no path from M8 down to the rails. M6 and M8 both run horizontally, so every connection down from
        M8 needs M7 metal, and via stacks along the M8 straps would cut every reserved M7 stripe.
      - serious
      - M7 straps and via landings only in the two thirds of M7 that the block keeps.
      - ``signoff grid`` and ``ir``, ``check-floorplan`` (M7 reservation on the routed database)
-     - passes in r09, drop 1.01% on VDD and 1.54% on VSS, no supply shape in a reserved stripe
+     - passes in r12, drop @IRVDD@ on VDD and @IRVSS@ on VSS, no supply shape in a reserved stripe
    * - R10
      - The delay cannot reach 511 samples. A word offset of 255 puts the read on the address being written, so the
        largest offset is 254 and the largest delay 509.
@@ -125,29 +127,32 @@ final database. The timing figures rest on the typical-only SRAM view, so they a
        block-wide OCV about 55 ps, and an ICG enable needs about 50 ps of setup with its clock up to 100 ps early.
      - minor
      - Separate budgets for flop to flop (687 ps), flop to clock-gate enable (547 ps) and SRAM to flop (552 ps).
-     - ``signoff slack`` at SS with scan, clock gates, OCV and uncertainty in
-     - passes in r09, setup +9.8 ps at SS and hold +0.95 ps at FF
+     - ``signoff slack`` at SS with scan, clock gates, OCV and uncertainty in, and the ``broadcast-timing`` check
+       (valid enable, matrix and taps single-cycle with no exception)
+     - passes in r12, setup @SETUP@ ps at SS and hold @HOLD@ ps at FF
    * - R12
      - Port registers split between gated and free clock branches miss the 30 ps window around the mean clock
        arrival, since the tree builder leaves tens of ps between such branches.
      - minor
      - Port registers are never gated. The output register uses a multiplexer enable.
      - ``signoff clocks``
-     - passes in r09, port registers within 24.4 ps of the mean arrival
+     - passes in r12, port registers within @PORTWIN@ ps of the mean arrival
    * - R13
      - Synthesis merges equal flip-flops, so the ``adv`` replicas would collapse into one register that drives the
        whole block.
      - minor
      - The replicas are kept apart in synthesis.
      - ``check-floorplan`` (count of ``adv`` replicas in the synthesized netlist)
-     - passes in r09, five replicas on the final database
+     - passes in r12, five replicas on the final database
    * - R14
      - In the R0 orientation the read data pins sit at the bottom of each macro, 25 to 34 um from a window above the
        row, and the hold buffers of the SRAM inputs have no room in the blocked channels.
      - minor
-     - Macros in MX with the read data at the top. Sample windows and hold buffers at the channel mouths.
-     - ``check-floorplan`` (orientation), ``signoff slack`` (read path at SS, hold at FF)
-     - passes in r09
+     - Macros in MX with the read data at the top. Sample windows and hold buffers at the channel mouths. The clock
+       pins are at the foot of the channel, so each SRAM's clock buffer has a row of its own there.
+     - ``check-floorplan`` (orientation, clock buffer rows), ``signoff slack`` (read path at SS, hold at FF),
+       ``scripts/memory_clocks.tcl`` (buffer distance and clock-pin slew)
+     - passes in r12
    * - R15
      - An even tap count has no centre tap, so the fast-axis offset was undefined at 2 and 4 taps.
      - minor
@@ -170,7 +175,8 @@ final database. The timing figures rest on the typical-only SRAM view, so they a
      - serious
      - The APB reset clears the request at its first ``apb_clk`` edge and the shadow registers one edge later, so the
        core loads settled values or none. The minimum APB reset of four ``apb_clk`` periods includes this.
-     - ``+test=apb_reset`` (reset in each cycle around a commit crossing, output checked against the model)
+     - ``+test=apb_reset`` (reset in each cycle around a commit crossing and a minimum-length reset in each cycle of
+       the handshake, output checked against the model)
      - passes
    * - S2
      - The core acts on a commit and raises the acknowledge. A core reset of the first planned length (about 4 ns)
@@ -180,8 +186,8 @@ final database. The timing figures rest on the typical-only SRAM view, so they a
      - The core reset reaches the APB side through a synchronizer and holds the request low. The minimum core reset
        of four ``apb_clk`` and eight ``core_clk`` periods (40 ns in func mode) lets the request fall before the core
        leaves reset.
-     - ``+test=core_reset`` (minimum-length reset right after a commit acts, the core stays on the defaults),
-       ``+test=both_resets``
+     - ``+test=core_reset`` (minimum-length reset right after a commit acts and in each synchronizer stage of the
+       request and the acknowledge, the core stays on the defaults), ``+test=both_resets``
      - passes
    * - S3
      - The source sends pairs from the first cycle after ``core_rst_n`` rises. The internal reset lasts two or three

@@ -90,6 +90,14 @@ foreach inst [$block getInsts] {
 verdict replicas [expr {[llength $replicas] >= 2}] "[llength $replicas] flops: [join [lsort $replicas] {, }]"
 
 # Memories: one row flush with the south core edge, west to east by name, in MX
+# Before the tree stage places the memories' clock buffers, logic cells may stand at the
+# buffers' places in the clock buffer rows. The tree stage's legalization moves them out.
+set tree_built 0
+foreach inst [$block getInsts] {
+    if {[string match memory_clock_buffer_* [$inst getName]]} {
+        set tree_built 1
+    }
+}
 set memories {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq $macro_master} {
@@ -143,6 +151,7 @@ foreach item $memories {
             }
         }
     }
+    set buffer_width [[[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt_main] getWidth]
     set row_cells {}
     foreach other [$block getInsts] {
         set other_box [$other getBBox]
@@ -150,8 +159,11 @@ foreach item $memories {
             [$other_box yMin] < [$channel yMax] && [$other_box yMax] > $region_bottom && ![[$other getMaster] isBlock]} {
             set master [[$other getMaster] getName]
             set in_row [expr {$clock_row ne "" && [$other_box yMin] == [$clock_row yMin] && [$other_box yMax] == [$clock_row yMax]}]
+            set at_buffer [expr {$in_row && [$other_box xMin] >= [$clock_row xMax] - $buffer_width}]
             if {$in_row && ([string match TAPCELL* $master] || [string match memory_clock_buffer_${label}_* [$other getName]])} {
                 lappend row_cells [$other getName]
+            } elseif {$at_buffer && !$tree_built} {
+                lappend row_cells "[$other getName] until the tree stage places the buffer"
             } elseif {$in_row && ([string match FILLER* $master] || [string match DECAP* $master])} {
                 continue
             } else {
@@ -169,7 +181,6 @@ foreach item $memories {
             set open_width [expr {$open_width - max(0, min($high, [$clock_row xMax]) - max($low, [$clock_row xMin]))}]
         }
     }
-    set buffer_width [[[ord::get_db] findMaster BUFx12f_ASAP7_75t_$vt_main] getWidth]
     set tap_width [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] getWidth]
     verdict keepout/clock_row [expr {$clock_row ne "" && $open_width == $buffer_width + $tap_width}] \
         "$name clock buffer row [expr {$clock_row eq "" ? "missing" : "at y [um [$clock_row yMin]], [um $open_width] um open, holding [join [lsort $row_cells] {, }]"}]"
