@@ -9,6 +9,23 @@ set_parasitics
 set ::clock_tree_built 1
 read_constraints func
 
+# Open the clock buffer rows for fill
+# Their blockages kept logic out until the tree stage placed the buffers. Left unfilled,
+# a row's gap parts the buffer's n-well from the tap's (run r12).
+set block [ord::get_db_block]
+foreach row [$block getRows] {
+    if {![string match memory_clock_row_* [$row getName]]} {
+        continue
+    }
+    set row_box [$row getBBox]
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        if {[$box yMin] == [$row_box yMin] && [$box yMax] == [$row_box yMax]} {
+            odb::dbBlockage_destroy $blockage
+        }
+    }
+}
+
 # Fill every row and connect the fill's supplies
 set fillers {}
 foreach vt [list $vt_main $vt_fast] {

@@ -91,7 +91,8 @@ verdict replicas [expr {[llength $replicas] >= 2}] "[llength $replicas] flops: [
 
 # Memories: one row flush with the south core edge, west to east by name, in MX
 # Before the tree stage places the memories' clock buffers, logic cells may stand at the
-# buffers' places in the clock buffer rows. The tree stage's legalization moves them out.
+# buffers' places in the clock buffer rows. The tree stage's legalization moves them out,
+# and the final stage opens the rows' blockages for fill.
 set tree_built 0
 foreach inst [$block getInsts] {
     if {[string match memory_clock_buffer_* [$inst getName]]} {
@@ -182,7 +183,9 @@ foreach item $memories {
         }
     }
     set tap_width [[[ord::get_db] findMaster TAPCELL_ASAP7_75t_L] getWidth]
-    verdict keepout/clock_row [expr {$clock_row ne "" && $open_width == $buffer_width + $tap_width}] \
+    set buffer_count [llength [lsearch -all $row_cells memory_clock_buffer_*]]
+    set row_ok [expr {$clock_row ne "" && ($open_width == $buffer_width + $tap_width || ($tree_built && !$intruders && $buffer_count == 1))}]
+    verdict keepout/clock_row $row_ok \
         "$name clock buffer row [expr {$clock_row eq "" ? "missing" : "at y [um [$clock_row yMin]], [um $open_width] um open, holding [join [lsort $row_cells] {, }]"}]"
 }
 
