@@ -277,47 +277,47 @@ from it. Slack is in ps with 5% OCV, the 10% SRAM derate and the clock uncertain
      - Run
      - Source
    * - Setup slack at SS
-     - +9.8 ps (func), +530.9 ps (shift)
-     - r09
+     - +27.6 ps (func), +528.9 ps (shift)
+     - r12
      - sign-off
    * - Hold slack at FF
-     - +0.95 ps in both modes, against the +6 ps that flat timing needs
-     - r09
+     - +7.1 ps in both modes, against the +6 ps that flat timing needs
+     - r12
      - sign-off
    * - Mean ``core_clk`` arrival at the registers
-     - 267.2 ps at SS, 196.8 ps at TT, 157.5 ps at FF
-     - r09
+     - 278.2 ps at SS, 205.4 ps at TT, 164.3 ps at FF
+     - r12
      - sign-off
    * - Mean ``apb_clk`` arrival at the registers
-     - 191.6 ps at SS, 139.4 ps at TT, 110.3 ps at FF
-     - r09
+     - 190.4 ps at SS, 138.6 ps at TT, 109.7 ps at FF
+     - r12
      - sign-off
    * - ``core_clk`` port registers from the mean
-     - at most 24.4 ps at SS and 21.3 ps at FF, 43 ps of skew over all registers
-     - r09
+     - at most 32.6 ps at SS and 26.9 ps at FF, 67 ps of skew over all registers
+     - r12
      - sign-off
    * - ``core_clk`` clock tree path, early to late
-     - 240.0 to 325.8 ps at SS, 141.1 to 200.5 ps at FF
-     - r09
+     - 243.0 to 349.2 ps at SS, 144.5 to 207.0 ps at FF
+     - r12
      - func models
    * - ``apb_clk`` clock tree path, early to late
-     - 180.6 to 207.7 ps at SS, 104.2 to 123.0 ps at FF
-     - r09
+     - 178.8 to 205.7 ps at SS, 103.3 to 121.7 ps at FF
+     - r12
      - func models
    * - ``din`` setup and hold arcs
-     - setup -142.5 to -87.4 ps and hold 140.5 to 178.0 ps at SS, setup -94.4 to -59.5 ps and hold 93.5 to 117.4 ps
+     - setup -145.1 to -77.2 ps and hold 146.7 to 179.4 ps at SS, setup -95.2 to -52.6 ps and hold 95.5 to 118.3 ps
        at FF
-     - r09
+     - r12
      - func models
    * - ``dout`` clock-to-output at 11.5 fF
-     - 432.1 to 504.1 ps at SS, 245.3 to 281.1 ps at FF
-     - r09
+     - 447.3 to 507.9 ps at SS, 255.7 to 282.0 ps at FF
+     - r12
      - func models
    * - Power of the workload at TT
      - 69.4 mW, of which 38.6 mW in the SRAMs (22.6 mW of their view, 16 mW assumed), an estimate
-     - r09
+     - r12
      - sign-off
    * - Static IR drop
-     - ``VDD`` 1.01% (7.1 mV), ``VSS`` 1.54% (10.8 mV) of 0.7 V, an estimate
-     - r09
+     - ``VDD`` 1.08% (7.6 mV), ``VSS`` 0.96% (6.8 mV) of 0.7 V, an estimate
+     - r12
      - sign-off

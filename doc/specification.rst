@@ -991,14 +991,14 @@ simulation through every chain, a short four-state simulation in which no contro
 the SLVT share and the latency on the final netlist (*eldfell-pce own checks*). The block is one flat level with no
 hardened levels below it, so timing across a hierarchy does not apply.
 
-.. list-table:: Results of run r09
+.. list-table:: Results of run r12
    :header-rows: 1
    :widths: 40 60
 
    * - Check
      - Result
    * - Whole sign-off (``make signoff``), both modes, every corner
-     - SIGNOFF PASS, 29 checks passed, 5 not applicable
+     - SIGNOFF PASS, 31 checks passed, 3 not applicable
    * - Bench, eleven runs, and gate simulation on both netlists
      - every run passes
    * - Sustained workload (``+test=workload``)
@@ -1010,11 +1010,11 @@ hardened levels below it, so timing across a hierarchy does not apply.
    * - Mutants
      - 30 of 30 caught over all modules, 18 of 20 caught in the control logic
    * - Timing with extracted parasitics
-     - setup +9.8 ps at SS, hold +0.95 ps at FF
+     - setup +27.6 ps at SS, hold +7.1 ps at FF
    * - Static drop at the workload's power
-     - 1.01% on ``VDD``, 1.54% on ``VSS``
+     - 1.08% on ``VDD``, 0.96% on ``VSS``
    * - Own checks on the final database and netlist
-     - scan shift, four-state reset, latency, SLVT share and floorplan check pass
+     - scan shift, four-state reset, latency, SLVT share, broadcast timing and floorplan check pass
 
 The timing, power and drop figures rest on the typical-only SRAM view with its 10% derate and the assumed 4 mW for
 each SRAM, so they are estimates.

@@ -132,3 +132,36 @@ that decided something is beside this table.
      - 7,175
      - ``r09_signoff_pass.rst``
 
+   * - r10
+     - FD_TAPS 4, frozen RTL
+     - detailed route; the hold stage's route failed
+     - +31.8 (extracted, SS)
+     - 0
+     - +0.8 (extracted, FF)
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - ``r10_hold_stage.rst``
+   * - r11
+     - FD_TAPS 4, frozen RTL
+     - detailed route; the hold stage's route kept 186 violations
+     - +27.6 (extracted, SS)
+     - 0
+     - +7.1 (extracted, FF)
+     - 0
+     - not run
+     - not counted
+     - not counted
+     - ``r11_hold_margin.rst``
+   * - r12
+     - FD_TAPS 4, frozen RTL
+     - whole sign-off from a clean checkout, SIGNOFF PASS
+     - +27.6 (sign-off, SS)
+     - 0
+     - +7.1 (sign-off, FF)
+     - 0
+     - 0 beyond the stock classes
+     - 53,906
+     - 7,169
+     - ``r12_release.rst``
