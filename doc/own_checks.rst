@@ -203,7 +203,8 @@ Results on the final build
        flops are on a chain, and the 6 flops of the three reset synchronizers have no scan. Every chain returned
        its pattern with 0 mismatches in 4,882 compared bits.
    * - x-reset
-     - PASS on the RTL (1,495 checks) and on the final netlist (1,501 checks). ``ID`` reads 0x50430104 and ``STATUS`` 0x2, and both bad addresses
+     - PASS on the RTL (1,495 checks) and on the final netlist (1,501 checks). ``ID`` reads 0x50430104 and
+       ``STATUS`` 0x2, and both bad addresses
        return PSLVERR.
    * - latency
      - PASS, 12 cycles for sample 0 and 13 for sample 1

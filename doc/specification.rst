@@ -1023,9 +1023,9 @@ Surviving mutants
 ~~~~~~~~~~~~~~~~~
 
 Two mutants of the control logic survive every bench run. Neither changes an output for any input, so no test can
-show them. A one-off comparison of each against the design, which is not part of the bench, ran 1.1 million cycles with 400 core resets, random
-``din_valid`` on every edge (the four forbidden edges after a release included) and delays up to 509, and found no
-difference in the output stream.
+show them. A one-off comparison of each against the design, which is not part of the bench, ran 1.1 million cycles
+with 400 core resets, random ``din_valid`` on every edge (the four forbidden edges after a release included) and
+delays up to 509, and found no difference in the output stream.
 
 .. list-table::
    :header-rows: 1
