@@ -140,6 +140,9 @@ The block is one flat level with no hardened block below it, so flat timing acro
   own, it stopped twice at scan enable pins without an access point and kept 186 violations. The block meets the
   target without it since hold is repaired to 13 ps at global route (r11, r12), so a later change that costs hold
   would meet a stage that has not yet routed clean.
+- `flow/global_route.tcl` still writes global routing's guides to `5_1_global_route.guide`, which no stage reads
+  since the trial that loaded them (r10). Removing the line reruns the flow from global routing, so it waits for the
+  next change to the flow.
 - The hold margin is +7.1 ps at FF, above the 6 ps that the chip needs for flat timing but with little more.
 - Two control mutants survive (`pce_delay_line.v:50`, `eldfell_pce.v:158`). Neither changes an output for any input;
   *eldfell-pce specification* gives the reason for each under Surviving mutants.
