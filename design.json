@@ -2,6 +2,7 @@
   "top": "eldfell_pce",
   "files": [
     "rtl/pce_clock_gate.v",
+    "rtl/pce_tie_pair.v",
     "rtl/pce_sync.v",
     "rtl/pce_reset_sync.v",
     "rtl/pce_delay_ram.v",

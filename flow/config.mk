@@ -21,6 +21,9 @@ export ABC_CLOCK_PERIOD_IN_PS = 888.8
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_CANONICALIZE_TCL = $(PROJECT_ROOT)/flow/synth_keep.tcl
 
+# Each tie pair of the revision field keeps its own TIEHI and TIELO cell
+export SYNTH_KEEP_MODULES = pce_tie_pair
+
 # Delay-line memories
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib

@@ -1,7 +1,8 @@
 // APB register file
 
 module pce_regfile #(
-    parameter FD_TAPS = 4
+    parameter FD_TAPS = 4,
+    parameter [7:0] REVISION = 8'h01
 ) (
     input  wire                  clk,
     input  wire                  rst,
@@ -30,7 +31,7 @@ module pce_regfile #(
 );
 
     localparam CENTRE = (FD_TAPS - 1) / 2;
-    localparam [31:0] IDENTIFIER = 32'h50430100 + FD_TAPS;
+    localparam [31:0] IDENTIFIER = 32'h50430000 + FD_TAPS;
 
     // Response registers
     reg        response_ready;
@@ -76,6 +77,7 @@ module pce_regfile #(
     wire        commit_refused;
     wire        error;
     wire [31:0] read_value;
+    wire [7:0]  revision;
     wire [31:0] tap_value;
     wire        setup;
     wire        write_done;
@@ -131,9 +133,24 @@ module pce_regfile #(
     assign commit_refused = select_ctrl & pwdata[0] & (pending | core_reset);
     assign error = misaligned | ~mapped | (pwrite & (read_only | commit_refused | (shadow & pending) | range_error));
 
+    // Revision field of ID
+    // Each bit is taken from a tie pair of its own, so a metal-only release can change it.
+    genvar bit_index;
+    generate
+        for (bit_index = 0; bit_index < 8; bit_index = bit_index + 1) begin : revision_bit
+            wire high;
+            wire low;
+            pce_tie_pair tie (
+                .high(high),
+                .low(low)
+            );
+            assign revision[bit_index] = REVISION[bit_index] ? high : low;
+        end
+    endgenerate
+
     // Read data
     assign tap_value = {20'd0, taps[12*word[3:0] +: 12]};
-    assign read_value = ({32{select_id}} & IDENTIFIER)
+    assign read_value = ({32{select_id}} & (IDENTIFIER | {16'd0, revision, 8'd0}))
                       | ({32{select_status}} & {29'd0, core_reset, defaults_sync, pending})
                       | ({32{select_index}} & commit_index)
                       | ({32{select_delay_x}} & {23'd0, shadow_delay_x})

@@ -34,7 +34,13 @@ module eldfell_pce_tb;
   localparam bit [11:0] ADDR_DRIFT_SEED = 12'h024;
   localparam bit [11:0] ADDR_PHASE_SEED = 12'h028;
   localparam bit [11:0] ADDR_TAP0 = 12'h040;
-  localparam bit [31:0] ID_BASE = 32'h5043_0100;
+  localparam bit [15:0] ID_PRODUCT = 16'h5043;
+
+  // Expected revision field of ID (+revision=HH), and the STATUS bits that a metal-only
+  // revision reads inverted (+status_flip=HHHHHHHH); every STATUS read is taken back to
+  // the release's polarity before it is checked
+  bit [7:0] revision = 8'h01;
+  bit [31:0] status_flip = 32'd0;
 
   // Input gap kinds
   localparam int GAP_NONE = 0;
@@ -1025,7 +1031,7 @@ module eldfell_pce_tb;
       if (waits > 40) abort($sformatf("APB access to %h never completed (pready low)", addr));
       @(negedge apb_clk);
     end
-    reply_rdata = apb_prdata;
+    reply_rdata = (!write && addr == ADDR_STATUS) ? apb_prdata ^ status_flip : apb_prdata;
     reply_error = apb_pslverr;
     @(posedge apb_clk);
     apb_done_time = $realtime;
@@ -1352,7 +1358,7 @@ module eldfell_pce_tb;
   task automatic check_register_defaults(bit defaults_flag, string what, bit [31:0] other_index = 32'd0);
     bit [31:0] status, index;
     int polls;
-    reg_expect(ADDR_ID, ID_BASE + 32'(fd_taps), what);
+    reg_expect(ADDR_ID, {ID_PRODUCT, revision, 8'(fd_taps)}, what);
     reg_expect(ADDR_CTRL, 32'd0, what);
     polls = 0;
     forever begin
@@ -1405,7 +1411,7 @@ module eldfell_pce_tb;
     #(APB_SKEW);
     apb_access(1'b0, ADDR_ID, 32'd0, 1'b1, 0, data, error);
     waits = apb_waits;
-    if (error || data != ID_BASE + 32'(fd_taps))
+    if (error || data != {ID_PRODUCT, revision, 8'(fd_taps)})
       fail_check($sformatf("%s: first access after APB reset read %h PSLVERR %0d", what, data, error));
     shadow = default_config();
     commit_index_now = 0;
@@ -1873,6 +1879,8 @@ module eldfell_pce_tb;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("cases=%s", cases_dir)) cases_dir = "tests/cases";
     if ($value$plusargs("seed=%d", seed)) rng_state = 32'(seed) ^ 32'h2545_f491;
+    if (!$value$plusargs("revision=%h", revision)) revision = 8'h01;
+    if (!$value$plusargs("status_flip=%h", status_flip)) status_flip = 32'd0;
     model_init();
     wait (core_edges >= 2);
     $display("BENCH test=%s cases=%s core_clk period %0.4f ns, apb_clk period %0.1f ns", test_name, cases_dir, core_period, APB_PERIOD);
@@ -1887,7 +1895,8 @@ module eldfell_pce_tb;
     wait_until(rs_release + 4.0 * APB_PERIOD);
     apb_armed = 1'b1;
     reg_read(ADDR_ID, id, 1'b0, "ID after power-up");
-    if (id[31:8] != ID_BASE[31:8] || id[7:0] < 2 || id[7:0] > 5) abort($sformatf("ID register reads %h", id));
+    if (id[31:16] != ID_PRODUCT || id[15:8] != revision || id[7:0] < 2 || id[7:0] > 5)
+      abort($sformatf("ID register reads %h, expected revision %h", id, revision));
     fd_taps = int'(id[7:0]);
     centre = (fd_taps - 1) / 2;
     shadow = default_config();
