@@ -25,13 +25,13 @@ ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_R
 
 COMMON := flow/common.tcl flow/settings.tcl flow/gates.tcl constraints/eldfell_pce.func.sdc
 
-.PHONY: FORCE synth floorplan place cts route final views update-views eco ci-flow early check-floorplan bench ci-signoff ci signoff clean model-test cases picture integration-tables own-checks check-selftest check-broadcast-selftest
+.PHONY: FORCE synth floorplan place cts route final views update-views eco ci-flow early check-floorplan bench ci-signoff ci signoff clean model-test cases picture integration-tables own-checks check-selftest check-broadcast-selftest check-spares check-spares-selftest trial trial-synth trial-proofs
 
 # Content stamps
 # A stage reruns only when the checksum of its inputs changed. The stamp is rewritten
 # only when it differs, so an unchanged input leaves the stage's output current.
 define stamp
-	@mkdir -p $(BUILD)/logs $(BUILD)/reports
+	@mkdir -p $(BUILD)/logs $(BUILD)/reports $(dir $@)
 	@md5sum $(filter-out FORCE,$^) > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
@@ -67,16 +67,17 @@ $(eval $(call openroad_stage,2_2_scan_swap,$(BUILD)/2_1_floorplan.odb,scan_swap)
 $(eval $(call openroad_stage,2_3_pdn,$(BUILD)/2_2_scan_swap.odb,pdn))
 $(eval $(call openroad_stage,3_1_global_place,$(BUILD)/2_3_pdn.odb,global_place))
 $(eval $(call openroad_stage,3_2_scan_stitch,$(BUILD)/3_1_global_place.odb,scan_stitch))
-$(eval $(call openroad_stage,3_3_place,$(BUILD)/3_2_scan_stitch.odb,place))
-$(eval $(call openroad_stage,4_cts,$(BUILD)/3_3_place.odb,cts))
+$(eval $(call openroad_stage,3_3_spares,$(BUILD)/3_2_scan_stitch.odb,spares))
+$(eval $(call openroad_stage,3_4_place,$(BUILD)/3_3_spares.odb,place))
+$(eval $(call openroad_stage,4_cts,$(BUILD)/3_4_place.odb,cts))
 $(eval $(call openroad_stage,5_1_global_route,$(BUILD)/4_cts.odb,global_route))
 $(eval $(call openroad_stage,5_2_route,$(BUILD)/5_1_global_route.odb,detail_route))
-$(eval $(call openroad_stage,5_3_hold,$(BUILD)/5_2_route.odb flow/extract.tcl,hold_repair))
+$(eval $(call openroad_stage,5_3_hold,$(BUILD)/5_2_route.odb flow/extract.tcl flow/eco_route.tcl,hold_repair))
 $(eval $(call openroad_stage,6_final,$(BUILD)/5_3_hold.odb,final))
 
 floorplan: $(BUILD)/2_3_pdn.odb
-ci-flow: $(BUILD)/3_2_scan_stitch.odb
-place: $(BUILD)/3_3_place.odb
+ci-flow: $(BUILD)/3_3_spares.odb
+place: $(BUILD)/3_4_place.odb
 cts: $(BUILD)/4_cts.odb
 route: $(BUILD)/5_3_hold.odb
 
@@ -127,18 +128,84 @@ views: $(VIEW_DB) $(VIEW_SPEF) $(VIEW_GDS)
 update-views: views
 	cp $(VIEW_DIR)/eldfell_pce.lef $(VIEW_DIR)/eldfell_pce.*.lib views/
 
-# ECO on the routed database
-# With no script in eco/, the final database stands as it is.
+# Metal-only ECO on the final database
+# Applies the scripts in eco/ to the final database and writes build/flow/eco/ (flow/eco.tcl).
+# With no script in eco/, as in a release, the final database stands as it is.
 eco: $(BUILD)/6_final.odb
 	@if ls eco/*.tcl >/dev/null 2>&1; then $(call stage,eco); else echo "ECO: no script in eco/"; fi
 
+# Trial metal-only revision
+# The trial's RTL (trial/TRIAL/rtl.patch on the release's) is synthesized in a build folder of
+# its own, for the equivalence checks; its layout is the release's final database changed by
+# the scripts of trial/TRIAL/eco alone. The proofs compare its GDS with the release's below M1
+# (and fail on a copy with one cell swapped) and count the spares it took; sign-off then runs
+# on the trial's design, files and frozen start (signoff/eldfell_pce.trial.toml).
+TRIAL ?= rev02
+TRIAL_DIR := trial/$(TRIAL)
+TRIAL_BUILD := build/trial/$(TRIAL)
+TRIAL_IN_USE ?= 1
+TRIAL_SIGNOFF_FLAGS ?=
+
+$(TRIAL_BUILD)/design.md5: design.json $(RTL_FILES) $(TRIAL_DIR)/rtl.patch $(TRIAL_DIR)/bench.args scripts/trial_design.py FORCE
+	$(call stamp)
+
+$(TRIAL_BUILD)/design.json: $(TRIAL_BUILD)/design.md5
+	python3 scripts/trial_design.py $(TRIAL_DIR) $(TRIAL_BUILD)
+
+trial-synth: $(TRIAL_BUILD)/design.json
+	$(MAKE) --no-print-directory synth BUILD=$(TRIAL_BUILD)/flow \
+		RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(TRIAL_BUILD)/design.json"))["files"]))')"
+
+$(TRIAL_BUILD)/eco.md5: $(BUILD)/6_final.odb $(wildcard $(TRIAL_DIR)/eco/*.tcl) flow/eco.tcl flow/eco_route.tcl $(COMMON) FORCE
+	$(call stamp)
+
+$(TRIAL_BUILD)/6_final.odb: $(TRIAL_BUILD)/eco.md5
+	mkdir -p $(TRIAL_BUILD)/logs
+	ECO_START=$(BUILD)/6_final.odb ECO_DIR=$(TRIAL_DIR)/eco ECO_OUT=$(TRIAL_BUILD) $(OPENROAD) flow/eco.tcl 2>&1 \
+		| tee $(TRIAL_BUILD)/logs/eco.log
+
+$(TRIAL_BUILD)/6_final.spef: $(TRIAL_BUILD)/6_final.odb ;
+
+trial-proofs: $(BUILD)/6_final.gds $(TRIAL_BUILD)/6_final.gds
+	$(PYTHON_EXE) scripts/gds_base_layers.py $(BUILD)/6_final.gds $(TRIAL_BUILD)/6_final.gds \
+		| tee $(TRIAL_BUILD)/gds_base_layers.log
+	@echo "== self-test: one cell swapped"; \
+	if $(PYTHON_EXE) scripts/gds_base_layers.py $(BUILD)/6_final.gds $(TRIAL_BUILD)/6_final.gds --swap-one \
+		> $(TRIAL_BUILD)/gds_base_layers_swap.log 2>&1; then \
+		echo "FAIL: the comparison passed a GDS with one cell swapped"; exit 1; \
+	fi; \
+	grep -q "^gds-base-layers: FAIL: .*differ" $(TRIAL_BUILD)/gds_base_layers_swap.log \
+		|| { echo "FAIL: the comparison did not fail on the swapped cell"; exit 1; }; \
+	grep "^Self-test\|^gds-base-layers" $(TRIAL_BUILD)/gds_base_layers_swap.log
+	DB=$(TRIAL_BUILD)/6_final.odb IN_USE=$(TRIAL_IN_USE) $(OPENROAD) scripts/check_spares.tcl \
+		| tee $(TRIAL_BUILD)/spares.log
+
+trial: trial-synth trial-proofs
+	signoff run $(SIGNOFF_CONFIG) -D variant=trial --out build/signoff/eldfell_pce-trial $(TRIAL_SIGNOFF_FLAGS)
+
 # Checks
-CHECK_DB ?= $(BUILD)/3_2_scan_stitch.odb
+CHECK_DB ?= $(BUILD)/3_3_spares.odb
 check-floorplan: $(CHECK_DB)
 	DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
-early: $(BUILD)/3_2_scan_stitch.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_2_scan_stitch.odb
+early: $(BUILD)/3_3_spares.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_spares.odb
+
+# Spare cells and revision ties, on the database that SPARES_DB names
+SPARES_DB ?= $(BUILD)/3_3_spares.odb
+check-spares: $(SPARES_DB)
+	DB=$(SPARES_DB) $(OPENROAD) scripts/check_spares.tcl
+
+# Self-test of the spare check: it must fail once six clusters at the core's center are gone
+check-spares-selftest: $(SPARES_DB)
+	@mkdir -p $(CHECKS_WORK)
+	@DB=$(SPARES_DB) REMOVE_CLUSTERS=6 $(OPENROAD) scripts/check_spares.tcl > $(CHECKS_WORK)/spares_selftest.log 2>&1; \
+	status=$$?; grep "^Self-test\|^FAIL\|^spares:" $(CHECKS_WORK)/spares_selftest.log; \
+	if [ $$status = 1 ] && grep -q "^FAIL reach/" $(CHECKS_WORK)/spares_selftest.log; then \
+		echo "check-spares-selftest passed: the check fails with the clusters removed"; \
+	else \
+		echo "check-spares-selftest failed: exit $$status without a reach failure"; exit 1; \
+	fi
 
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
@@ -146,10 +213,11 @@ bench:
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-# Continuous integration: the model tests, sign-off of the sources, the flow through global placement,
-# the early constraint check on that database and the floorplan check
+# Continuous integration: the model tests, sign-off of the sources, the flow through global placement
+# and the spare cells, the early constraint check on that database, the floorplan check and the
+# spare check with its self-test
 # Every step runs even after one fails, so that one run shows every failure.
-CI_STEPS := model-test check-selftest ci-signoff ci-flow early check-floorplan
+CI_STEPS := model-test check-selftest ci-signoff ci-flow early check-floorplan check-spares check-spares-selftest
 ci:
 	@failed=""; \
 	for step in $(CI_STEPS); do \
@@ -180,7 +248,7 @@ CHECKS_WORK ?= build/checks
 DB ?= $(BUILD)/6_final.odb
 SPEF ?= $(BUILD)/6_final.spef
 own-checks: NETLIST = $(BUILD)/6_final.v
-OWN_CHECKS := scan-shift x-reset-rtl x-reset latency slvt-share broadcast-timing
+OWN_CHECKS := scan-shift x-reset-rtl x-reset latency slvt-share broadcast-timing spares
 BROADCAST_TIMING = DB=$(DB) SPEF=$(SPEF) openroad -no_init -threads 4 -exit scripts/broadcast_timing.tcl
 own_check_scan-shift = python3 scripts/scan_shift.py $(NETLIST) --work $(CHECKS_WORK)/own/scan_shift
 own_check_x-reset-rtl = python3 scripts/x_reset.py design.json --work $(CHECKS_WORK)/own/x_reset_rtl
@@ -188,6 +256,7 @@ own_check_x-reset = python3 scripts/x_reset.py $(NETLIST) --work $(CHECKS_WORK)/
 own_check_latency = python3 scripts/latency.py $(NETLIST) --work $(CHECKS_WORK)/own/latency
 own_check_slvt-share = python3 scripts/slvt_share.py $(DB) --threads 4
 own_check_broadcast-timing = $(BROADCAST_TIMING)
+own_check_spares = DB=$(DB) openroad -no_init -threads 4 -exit scripts/check_spares.tcl
 own-checks:
 	@rm -rf $(CHECKS_WORK)/own && mkdir -p $(CHECKS_WORK)/own
 	@export CHECK_CELL_MODELS=$(abspath $(CHECKS_WORK))/own/cells.v; \

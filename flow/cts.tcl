@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-read_db $build_dir/3_3_place.odb
+read_db $build_dir/3_4_place.odb
 source $platform_dir/liberty_suppressions.tcl
 read_corners
 set_parasitics
@@ -27,10 +27,23 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The spare flops are sinks of core_clk too; the tree builder moves their clock pins, which
+# dont_touch forbids, so it is lifted for the build
+set spare_flops {}
+foreach inst [$block getInsts] {
+    if {[string match spare_*_SDFH_* [$inst getName]] && [$inst isDoNotTouch]} {
+        $inst setDoNotTouch 0
+        lappend spare_flops $inst
+    }
+}
+
 # Build the tree from the core_clk and apb_clk pins
 # Dummy loads are off, since the tree builder finds no master for its dummy inverter here (CTS-0118).
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_$vt_main -buf_list [list BUFx4f_ASAP7_75t_$vt_main BUFx8_ASAP7_75t_$vt_main BUFx12f_ASAP7_75t_$vt_main] \
     -sink_clustering_enable -dont_use_dummy_load
+foreach inst $spare_flops {
+    $inst setDoNotTouch 1
+}
 
 # Find the leaf nets of a clock branch
 proc leaf_nets {net} {

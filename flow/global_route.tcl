@@ -48,4 +48,3 @@ check_supplies
 check_constrained
 report_corners "global routing repair"
 write_db $build_dir/5_1_global_route.odb
-write_guides $build_dir/5_1_global_route.guide

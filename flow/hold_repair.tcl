@@ -1,6 +1,7 @@
 # eldfell-pce hold repair on the routed database
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/eco_route.tcl
 
 read_db $build_dir/5_2_route.odb
 source $platform_dir/liberty_suppressions.tcl
@@ -24,86 +25,150 @@ foreach scene {slow fast} {
 }
 report_corners "detailed routing"
 
-# Repair only a block that misses its hold target
-# The block keeps 6 ps of hold at FF for flat timing at the chip. In run r11 the detailed
-# route after a repair stopped twice at pins without an access point and ran longer than
-# the first route, so a block that meets the target is left as routed.
-set hold_target 6.0
-set worst_hold [sta::worst_slack -min]
-if {$worst_hold >= $hold_target} {
-    puts [format "Hold repair: worst hold %.1f ps at FF meets the target of %.1f ps, the block stays as routed" \
-        $worst_hold $hold_target]
-} else {
-    puts [format "Hold repair: worst hold %.1f ps at FF misses the target of %.1f ps" $worst_hold $hold_target]
+# Registers left at the far end of a long clock leaf
+# The tree can leave a few registers of a cluster far from its leaf buffer: in r13 four
+# delay-line registers hung 64 to 79 um of wire from theirs, and the farthest read 60.2 ps
+# of clock slew at TT against sign-off's 60 ps (64.9 ps at SS here). A register clock pin
+# whose slew at SS exceeds this limit, in ps, gets a buffer of its own with the other such
+# pins of its net, at their center. Spare flops (dont_touch) are left as they are.
+set clock_slew_limit 58.0
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set far_groups {}
+set far_nets [dict create]
+set far_pins [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+    set slew [get_property $pin slew_max]
+    if {$slew <= $clock_slew_limit} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    set inst [$iterm getInst]
+    set net [$iterm getNet]
+    if {[$inst isDoNotTouch] || ![string match {*DF*} [[$inst getMaster] getName]] || $net eq "NULL"} {
+        continue
+    }
+    puts [format "Clock slew: %s %.1f ps at SS on %s" [get_full_name $pin] $slew [$net getName]]
+    dict lappend far_nets [$net getName] $iterm
+    dict lappend far_pins [$net getName] $pin
+}
+dict for {name iterms} $far_nets {
+    lappend far_groups [$block findNet $name] $iterms [dict get $far_pins $name]
+}
 
+# Repair only a block that misses its hold target or has far clock pins
+# The block keeps 6 ps of hold at FF for flat timing at the chip. A run may raise the target
+# (HOLD_TARGET in ps) to prove the repair and its route on a block that meets it.
+set hold_target [expr {[info exists ::env(HOLD_TARGET)] ? double($::env(HOLD_TARGET)) : 6.0}]
+set worst_hold [sta::worst_slack -min]
+if {$worst_hold >= $hold_target && ![llength $far_groups]} {
+    puts [format "Hold repair: worst hold %.1f ps at FF meets the target of %.1f ps and no register clock pin exceeds %.0f ps of slew, the block stays as routed" \
+        $worst_hold $hold_target $clock_slew_limit]
+} else {
     # Lock every placed cell, so that only the new buffers move
-    set block [ord::get_db_block]
-    set locked {}
-    foreach inst [$block getInsts] {
-        if {[$inst getPlacementStatus] eq "PLACED"} {
-            $inst setPlacementStatus LOCKED
-            lappend locked $inst
+    proc lock_placed {} {
+        set locked {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+                lappend locked $inst
+            }
+        }
+        return $locked
+    }
+    proc unlock {locked} {
+        foreach inst $locked {
+            $inst setPlacementStatus PLACED
         }
     }
 
-    # Note the pins of every signal net
-    set before [dict create]
-    foreach net [$block getNets] {
-        if {![$net isSpecial]} {
-            dict set before [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+    # Legalize the new cells among the locked ones
+    # A buffer that the repair sets in a full row may find no site within the legalizer's
+    # default reach (about 27 um); it may then go up to 60 um away.
+    proc legalize_new_cells {} {
+        if {[catch {detailed_placement} message]} {
+            puts "Hold repair: legalization failed ($message), trying again with up to 60 um of displacement"
+            detailed_placement -max_displacement 60
         }
+        check_placement
+        global_connect
+    }
+
+    # Route the edit, then time the block on the extraction of its routed database
+    # New nets get placement estimates until they are routed, and the routed SPEF of an
+    # older block gives a moved pin's net the wire of its old pins, so each edit is routed
+    # and extracted before the next is judged.
+    proc route_and_time {before name title} {
+        global build_dir project_root
+        eco_route $before $build_dir/reports/${name}_drc.rpt
+        write_db $build_dir/$name.odb
+        exec env EXTRACT_DB=$build_dir/$name.odb EXTRACT_SPEF=$build_dir/reports/$name.spef \
+            openroad -no_init -threads [ord::thread_count] -exit $project_root/flow/extract.tcl >@ stdout 2>@ stderr
+        foreach scene {slow fast} {
+            read_spef -corner $scene $build_dir/reports/$name.spef
+        }
+        report_corners $title
+    }
+
+    # A buffer for each group of far clock pins, halfway between the leaf's driver and the
+    # group's center, so that neither wire is long
+    if {[llength $far_groups]} {
+        set locked [lock_placed]
+        set before [eco_open]
+        set split 0
+        foreach {net far pins} $far_groups {
+            set sum_x 0.0
+            set sum_y 0.0
+            foreach iterm $far {
+                lassign [[$iterm getInst] getLocation] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+            set driver ""
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set driver [$iterm getInst]
+                }
+            }
+            if {$driver eq ""} {
+                utl::error FLW 92 "Clock split: [$net getName] has no driving cell"
+            }
+            lassign [$driver getLocation] driver_x driver_y
+            set x [expr {($sum_x / [llength $far] + $driver_x) / 2.0 / $dbu}]
+            set y [expr {($sum_y / [llength $far] + $driver_y) / 2.0 / $dbu}]
+            insert_buffer -buffer_cell BUFx4f_ASAP7_75t_$vt_main -load_pins $pins -location [list $x $y] \
+                -buffer_name clock_split_buffer_$split -net_name clock_split_$split
+            # insert_buffer may number the names that it is given: read them back from a moved pin
+            set split_net [[lindex $far 0] getNet]
+            set split_driver ""
+            foreach iterm [$split_net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    set split_driver [[$iterm getInst] getName]
+                }
+            }
+            puts [format "Clock split: %d pins of %s (driven by %s) on %s, net %s, at (%.1f, %.1f)" \
+                [llength $far] [$net getName] [$driver getName] $split_driver [$split_net getName] $x $y]
+            $split_net setSigType CLOCK
+            incr split
+        }
+        legalize_new_cells
+        unlock $locked
+        route_and_time $before 5_3_split "clock split, routed"
+        set worst_hold [sta::worst_slack -min]
     }
 
     # Repair hold at the fast corner to its margin
     # Flat timing at the chip reads hold inside a block a few ps worse than the block alone,
     # so the margin is kept well above zero. Setup at the slow corner keeps its own margin.
-    global_route -start_incremental
-    repair_timing -hold -hold_margin $hold_repair_margin -setup_margin $hold_repair_setup_margin
-    detailed_placement
-    foreach inst $locked {
-        $inst setPlacementStatus PLACED
-    }
-    check_placement
-    global_connect
-
-    # Clear the wires of every net whose pins changed
-    # The router keeps a net's old wires, which would leave a cut net dangling at the removed pin.
-    set changed 0
-    foreach net [$block getNets] {
-        if {[$net isSpecial]} {
-            continue
-        }
-        set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
-        if {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne $pins} {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-            incr changed
-        }
-    }
-    puts "Hold repair: $changed nets to route again"
-    global_route -end_incremental
-
-    # Route what changed
-    # On a routed block the router can stop at a pin without an access point (DRT-1231) on a
-    # net that no edit touched. That net's wires are destroyed and the route runs again.
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {detailed_route -output_drc $build_dir/reports/5_3_hold_drc.rpt -droute_end_iter 64 -verbose 1} message]
-        set log [utl::teeStringEnd]
-        if {!$failed} {
-            break
-        }
-        if {$attempt == 5 || ![regexp {Pin (\S+)/(\w+) does not have access point} $log -> inst_name pin_name]} {
-            utl::error FLW 71 "detailed routing after hold repair failed: $message"
-        }
-        set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
-        puts "Hold repair: routing [$net getName] again after DRT-1231 on $inst_name/$pin_name"
-        odb::dbWire_destroy [$net getWire]
-    }
-    set violations [detailed_route_num_drvs]
-    if {$violations} {
-        utl::warn FLW 72 "$violations routing violations remain after hold repair"
+    if {$worst_hold < $hold_target} {
+        puts [format "Hold repair: worst hold %.1f ps at FF misses the target of %.1f ps" $worst_hold $hold_target]
+        set locked [lock_placed]
+        set before [eco_open]
+        repair_timing -hold -hold_margin [expr {max($hold_repair_margin, $hold_target + 4)}] \
+            -setup_margin $hold_repair_setup_margin
+        legalize_new_cells
+        unlock $locked
+        route_and_time $before 5_3_hold "hold repair, routed"
     }
 }
 

@@ -2,7 +2,7 @@
 
 source [file dirname [info script]]/common.tcl
 
-read_db $build_dir/3_2_scan_stitch.odb
+read_db $build_dir/3_3_spares.odb
 source $platform_dir/liberty_suppressions.tcl
 read_corners
 set_parasitics
@@ -48,4 +48,4 @@ check_supplies
 check_constrained
 report_corners "placement"
 
-write_db $build_dir/3_3_place.odb
+write_db $build_dir/3_4_place.odb

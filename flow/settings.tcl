@@ -38,6 +38,16 @@ set clock_layers {M4 M7}
 set hold_repair_margin 10
 set hold_repair_setup_margin 5
 
+# Spare cells
+# Each cluster holds this set in the main Vt, with one tie-low cell that ties every input.
+# Clusters stand on a grid of this pitch in um over the core, moved out of the memory area.
+# Every logic cell must have a cluster of each kind within the reach, in um; cells in the
+# memories' pin channels, where no cluster fits, within the second reach (a channel's length
+# and a little more).
+set spare_cluster {INVx2 4 BUFx2 4 NAND2x1 4 NOR2x1 4 AOI21x1 2 OAI21x1 2 XOR2x1 2 SDFHx1 1 TIEHIx1 1 TIELOx1 1}
+set spare_pitch {16.8 16.2}
+set spare_reach {20.0 40.0}
+
 # Scan chains by clock
 set scan_chains {core_clk 8 apb_clk 1}
 

@@ -179,3 +179,76 @@ foreach stripe $stripes {
 }
 set all_tracks [llength $tracks]
 write_table reserved_stripes "Reserved $reserved_layer stripes, $reserved_tracks of $all_tracks tracks" "12 22 22 26 18" $rows
+
+# Revision tie pairs and spare clusters
+set ties [dict create]
+set clusters [dict create]
+foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {^regfile\.revision_bit\[(\d+)\]\.tie} $name -> bit]} {
+        dict lappend ties $bit $inst
+    } elseif {[regexp {^spare_(\d+)_} $name -> label]} {
+        dict lappend clusters $label $inst
+    }
+}
+if {[dict size $ties] != 8} {
+    error "integration_tables: found tie pairs for [dict size $ties] revision bits, expected 8"
+}
+set rows [list {Bit {Tie-high cell at} {Tie-low cell at} {Connected to} Value}]
+set revision 0
+foreach bit [lsort -integer [dict keys $ties]] {
+    set high ""
+    set low ""
+    set used ""
+    foreach inst [dict get $ties $bit] {
+        lassign [$inst getLocation] x y
+        set place "([um $x], [um $y])"
+        set master [[$inst getMaster] getName]
+        if {[string match TIEHI* $master]} {
+            set high $place
+            set kind "tie-high"
+        } elseif {[string match TIELO* $master]} {
+            set low $place
+            set kind "tie-low"
+        } else {
+            error "integration_tables: [$inst getName] of revision bit $bit is a $master"
+        }
+        set output [lindex [lmap iterm [$inst getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0]
+        set net [$output getNet]
+        if {$net ne "NULL" && [llength [$net getITerms]] > 1} {
+            if {$used ne ""} {
+                error "integration_tables: both tie cells of revision bit $bit drive a load"
+            }
+            set used $kind
+        }
+    }
+    if {$high eq "" || $low eq "" || $used eq ""} {
+        error "integration_tables: revision bit $bit lacks a tie cell or a connected one"
+    }
+    set value [expr {$used eq "tie-high" ? 1 : 0}]
+    set revision [expr {$revision | ($value << $bit)}]
+    lappend rows [list "``ID\[[expr {$bit + 8}]\]``" $high $low $used $value]
+}
+write_table revision_ties [format "Revision tie pairs, revision 0x%02X, cell origins in um" $revision] "12 22 22 26 18" $rows
+
+set rows [list {Cluster Cells {x, um} {y, um}}]
+foreach label [lsort -dictionary [dict keys $clusters]] {
+    set x_min ""
+    foreach inst [dict get $clusters $label] {
+        set box [$inst getBBox]
+        if {$x_min eq ""} {
+            lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x_min y_min x_max y_max
+        } else {
+            set x_min [expr {min($x_min, [$box xMin])}]
+            set y_min [expr {min($y_min, [$box yMin])}]
+            set x_max [expr {max($x_max, [$box xMax])}]
+            set y_max [expr {max($y_max, [$box yMax])}]
+        }
+    }
+    lappend rows [list "``spare_$label``" [llength [dict get $clusters $label]] \
+        "[um $x_min] to [um $x_max]" "[um $y_min] to [um $y_max]"]
+}
+if {[llength $rows] < 2} {
+    error "integration_tables: the database holds no spare cluster"
+}
+write_table spare_clusters "Spare clusters, [expr {[llength $rows] - 1}] of them" "16 12 36 36" $rows

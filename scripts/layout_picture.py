@@ -7,7 +7,7 @@ import klayout.lay as lay
 
 boxes_file, png_file = sys.argv[1], sys.argv[2]
 
-# Colours by unit; logic cells that lost their unit's name stay grey
+# Colours by unit; logic cells that lost their unit's name stay grey, spare clusters are cyan
 colours = {
     "sram": 0x404040,
     "lane_first": 0xd04040,
@@ -21,6 +21,7 @@ colours = {
     "regfile": 0xb0a020,
     "logic": 0xc8c8c8,
     "other": 0x202020,
+    "spare": 0x00d8ff,
 }
 
 # Build one layer a unit

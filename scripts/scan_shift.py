@@ -189,7 +189,12 @@ def main():
         netlist = Netlist(arguments.netlist)
         tracer = Tracer(netlist)
         clocks = arguments.clocks.split(",")
-        scan_flops = [name for name, (cell, _) in netlist.instances.items() if is_scan_flop(cell)]
+        # The spare flops (spare_*) stand on no chain until a metal-only change takes one;
+        # scripts/check_spares.tcl checks them
+        spare_flops = [name for name, (cell, _) in netlist.instances.items()
+                       if is_scan_flop(cell) and name.startswith("spare_")]
+        scan_flops = [name for name, (cell, _) in netlist.instances.items()
+                      if is_scan_flop(cell) and not name.startswith("spare_")]
         other_flops = [name for name, (cell, _) in netlist.instances.items()
                        if is_flop(cell) and not is_scan_flop(cell)]
         counts = Counter(tracer.clock_of(name) for name in scan_flops)
@@ -198,7 +203,7 @@ def main():
         progress(NAME, f"{len(scan_flops)} scan flops ("
                        + ", ".join(f"{counts[clock]} on {clock}" for clock in sorted(set(clocks)))
                        + (f", {elsewhere} on other clocks" if elsewhere else "")
-                       + f"), {len(other_flops)} flops without scan")
+                       + f"), {len(other_flops)} flops without scan, {len(spare_flops)} spare flops left out")
 
         # Trace every chain in the netlist
         faults = {}

@@ -1,12 +1,11 @@
 # eldfell-pce sign-off configuration
 
-include = "signoff/eldfell_pce.limits.toml"
-design = "design.json"
+# The release and the trial metal-only revision differ in their design, files, views and
+# frozen start: signoff/eldfell_pce.VARIANT.toml (-D variant=trial for the trial).
+include = ["signoff/eldfell_pce.limits.toml", "signoff/eldfell_pce.$variant.toml"]
 
-[files]
-synth = "build/flow/orfs/results/asap7/eldfell_pce/base/1_2_yosys.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+[vars]
+variant = "release"
 
 # Modes
 [[mode]]
@@ -119,15 +118,6 @@ names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register field is wider than 16 bits, and bits above a field are ignored"
 
-# Committed hand-off views, equal to the ones that make views builds
-[[rebuilt]]
-committed = "views/eldfell_pce.lef"
-built = "build/flow/views/eldfell_pce.lef"
-
-[[rebuilt]]
-committed = "views/eldfell_pce.*.lib"
-built = "build/flow/views/eldfell_pce.*.lib"
-
 # Faults of the bench's own checks
 [[fault]]
 patch = "tests/faults/status_core_reset_low.patch"
@@ -136,12 +126,3 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/coef_sticky_bit5.patch"
 fails = "bench"
-
-# Hold repair on the routed block
-# The stage adds delay cells on the paths that miss the hold margin, legalizes only them and
-# routes the changed nets. Every other cell, the clock tree, the ports and the outline keep
-# what detailed routing gave them.
-[frozen]
-start = "build/flow/5_2_route.odb"
-keep = ["ports", "pins", "outline", "placement", "clock_tree", "logic"]
-reason = "hold repair after detailed routing may only add buffers and route the nets that they cut"

@@ -1,0 +1,91 @@
+# eldfell-pce incremental routing of an edited routed block
+#
+# Serves the hold stage (flow/hold_repair.tcl) and the metal-only ECO stage (flow/eco.tcl):
+#
+#     set before [eco_open]           ;# before the first edit
+#     ... edits ...
+#     eco_route $before $drc_report   ;# routes what changed, stops on any violation
+#
+# Two faults of the router on a routed block, both met with no edit at all (run r13's
+# diagnostic on r12's routed database):
+# - The clock tree's nets carry a non-default rule of double spacing. Read back from the
+#   database, their routed wires are held to that spacing against the M2 supply rails, and
+#   the router reports about 54 spacing violations at 30% of its first pass that it cannot
+#   remove; r11's route stayed at 186 of them for 60 passes. With the rules taken off for
+#   the route, the same block routes with none. The wires stay as they are, legal under the
+#   kit's rules, and the rules go back on afterwards.
+# - A pin that lost its access point (DRT-1231) on a net that no edit touched stops the
+#   route. That net's wires are destroyed and the route runs again.
+
+# Open the routed block for edits; returns the pins of every signal net
+proc eco_open {} {
+    set block [ord::get_db_block]
+    set pins [dict create]
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+        }
+    }
+    global_route -start_incremental
+    return $pins
+}
+
+# Route the nets whose pins changed since eco_open; returns the number of nets routed again
+proc eco_route {before drc_report {max_restarts 8}} {
+    set block [ord::get_db_block]
+
+    # Clear the wires of every net whose pins changed
+    # The router keeps a net's old wires, which would leave a cut net dangling at a removed pin.
+    set changed 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set pins [lsort [lmap iterm [$net getITerms] {$iterm getName}]]
+        if {![dict exists $before [$net getName]] || [dict get $before [$net getName]] ne $pins} {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+            incr changed
+        }
+    }
+    puts "ECO route: $changed nets to route again"
+    global_route -end_incremental
+
+    # Take the tree's non-default rules off for the route
+    set rules {}
+    foreach net [$block getNets] {
+        set rule [$net getNonDefaultRule]
+        if {$rule ne "NULL"} {
+            lappend rules $net $rule
+            $net setNonDefaultRule NULL
+        }
+    }
+    puts "ECO route: non-default rules off on [expr {[llength $rules] / 2}] nets"
+
+    # Route; after DRT-1231 on a pin, clear that pin's net and route again
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {detailed_route -output_drc $drc_report -droute_end_iter 64 -verbose 1} message]
+        set log [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        if {$attempt > $max_restarts || ![regexp {Pin (\S+)/(\w+) does not have access point} $log -> inst_name pin_name]} {
+            utl::error FLW 90 "ECO route failed: $message"
+        }
+        set net [[[$block findInst $inst_name] findITerm $pin_name] getNet]
+        puts "ECO route: routing [$net getName] again after DRT-1231 on $inst_name/$pin_name"
+        odb::dbWire_destroy [$net getWire]
+    }
+
+    foreach {net rule} $rules {
+        $net setNonDefaultRule $rule
+    }
+    set violations [detailed_route_num_drvs]
+    if {$violations} {
+        utl::error FLW 91 "ECO route: $violations routing violations remain ($drc_report)"
+    }
+    puts "ECO route: routed clean"
+    return $changed
+}
