@@ -118,11 +118,5 @@ names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]",
          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register field is wider than 16 bits, and bits above a field are ignored"
 
-# Faults of the bench's own checks
-[[fault]]
-patch = "tests/faults/status_core_reset_low.patch"
-fails = "bench"
-
-[[fault]]
-patch = "tests/faults/coef_sticky_bit5.patch"
-fails = "bench"
+# Faults of the bench's own checks: in the variant files, since each plants its fault in the
+# variant's own RTL

@@ -17,3 +17,14 @@ gds = "build/trial/rev02/6_final.gds"
 start = "build/flow/6_final.odb"
 keep = ["ports", "pins", "outline", "placement", "base_layers", "clock_tree"]
 reason = "a metal-only revision reconnects spare and tie cells that the release placed; no cell is added, removed, moved or resized"
+
+# Faults of the bench's own checks, planted in the trial's RTL: the trial's register file is
+# the patched copy in its build folder, and the coefficient unit is the release's
+[[fault]]
+name = "trial_status_core_reset_low"
+build = "python3 trial/rev02/faults/status_core_reset_low.py"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/coef_sticky_bit5.patch"
+fails = "bench"
