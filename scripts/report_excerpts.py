@@ -63,7 +63,10 @@ def main():
     parser.add_argument("flow", type=pathlib.Path, help="flow build folder")
     parser.add_argument("run", help="run name, such as r08")
     parser.add_argument("out", type=pathlib.Path, help="folder for the excerpts")
-    parser.add_argument("--own-checks", type=pathlib.Path, help="work folder of make own-checks, for the broadcast timing summary")
+    parser.add_argument("--own-checks", type=pathlib.Path, help="work folder of make own-checks, for the broadcast timing summary and the spare report")
+    parser.add_argument("--trial", type=pathlib.Path,
+                        help="build folder of a trial metal-only revision (make trial), for its ECO log and proofs; "
+                        "the sign-off folder is then the trial's")
     args = parser.parse_args()
 
     report = json.loads(read(args.signoff / "report.json"))
@@ -115,6 +118,43 @@ def main():
         summary = broadcast_summary(read(args.own_checks / "broadcast-timing.log"))
         (args.out / f"{args.run}_broadcast.txt").write_text(
             own_header + summary + "\n")
+    # Write the spare report
+    if args.own_checks:
+        print("report-excerpts: spares")
+        log = read(args.own_checks / "spares.log")
+        table = [line for line in log.splitlines()
+                 if re.match(r"(kind|INV|BUF|NAND2|NOR2|AOI21|OAI21|XOR2|SDFH|TIEHI|TIELO|tie net|all)\b", line)
+                 or re.match(r"(ok|FAIL) ", line) or line.startswith(("spares: ", "Logic cells"))]
+        if not any(line.startswith("spares: PASS") or line.startswith("spares: FAIL") for line in table):
+            fail("the spare log has no verdict")
+        (args.out / f"{args.run}_spares.txt").write_text(own_header + "\n".join(table) + "\n")
+
+    # Write the metal-only proofs of a trial: the ECO stage's cell check, sign-off's frozen
+    # check against the release's final database, and the comparison of the base layers
+    if args.trial:
+        print("report-excerpts: metal-only proofs")
+        trial_header = (f"Excerpt of run {args.run}, written by scripts/report_excerpts.py from the trial's ECO "
+                        "log, its sign-off report and the logs of make trial-proofs.\n\n")
+        eco = [line for line in read(args.trial / "logs" / "eco.log").splitlines()
+               if line.startswith(("ECO: ", "ECO route: "))]
+        if not any(line.startswith("ECO: metal-only") for line in eco):
+            fail("the ECO log has no cell check")
+        if "frozen" not in checks:
+            fail("report.json has no check frozen")
+        frozen = [f"{item['status']:5} {item['name']}: {item.get('text', '')}" for item in checks["frozen"]["items"]]
+        (args.out / f"{args.run}_cells.txt").write_text(
+            trial_header + "ECO stage (flow/eco.tcl):\n" + "\n".join(eco)
+            + "\n\nSign-off frozen, against the release's final database:\n" + "\n".join(frozen) + "\n")
+        gds = read(args.trial / "gds_base_layers.log").strip()
+        swap = read(args.trial / "gds_base_layers_swap.log").strip()
+        if "gds-base-layers: PASS" not in gds or "gds-base-layers: FAIL" not in swap:
+            fail("the base-layer logs lack the expected PASS and self-test FAIL")
+        (args.out / f"{args.run}_base_layers.txt").write_text(
+            trial_header + "Trial against the release, every layer below M1:\n" + gds
+            + "\n\nSelf-test, one cell of the trial's GDS swapped:\n" + swap + "\n")
+        spares = [line for line in read(args.trial / "spares.log").splitlines()
+                  if re.match(r"(ok|FAIL) ", line) or line.startswith("spares: ")]
+        (args.out / f"{args.run}_spares.txt").write_text(trial_header + "\n".join(spares) + "\n")
     print(f"report-excerpts: PASS: excerpts of {args.run} in {args.out}")
 
 
