@@ -5,7 +5,9 @@ The plan was reviewed against the requirements before design work began, by work
 by step. The cases covered area and pin counts against the floorplan, timing budgets across boundaries and corners,
 the clock and power plans, and the design's own hazards. Every finding came with a failing case, and the plan was
 fixed for each of them (R1 to R16). A second review of the fixed plan found five more cases (S1 to S5), and each is
-settled in the design as the table shows.
+settled in the design as the table shows. Release 1.1 adds spare cells, a metal-programmable revision and a
+metal-only ECO stage; the ways in which that path could fail are M1 to M6, each with the check or run that settles
+it.
 
 A serious finding gives wrong output, loses data or leaves a part that cannot be built. A minor one costs a margin or
 a limit. Bench runs are named by their ``+test=`` argument and model tests by their class and name in
@@ -13,9 +15,10 @@ a limit. Bench runs are named by their ``+test=`` argument and model tests by th
 checks ``signoff slack``, ``signoff grid`` and ``ir``, ``signoff clocks`` and ``signoff gatesim``. Runs of the flow
 are named as in runs/.
 
-All eleven bench runs pass, and the 44 model tests pass. Run r12 took the frozen RTL from a clean checkout to GDS
-and passed the whole sign-off (``make signoff``), with the own checks (scan shift, four-state reset, latency, SLVT
-share, broadcast timing) and ``check-floorplan`` on the final database. The timing figures rest on the typical-only
+All eleven bench runs pass, and the 44 model tests pass. Run r13 took the RTL of release 1.1 from a clean checkout
+to GDS and passed the whole sign-off (``make signoff``), with the own checks (scan shift, four-state reset, latency,
+SLVT share, broadcast timing, spares) and ``check-floorplan`` on the final database; run r13t passed sign-off on the
+trial metal-only revision. The timing figures rest on the typical-only
 SRAM view, so they are estimates.
 
 .. list-table::
@@ -39,7 +42,7 @@ SRAM view, so they are estimates.
      - ``+test=core_reset``, ``+test=apb_reset`` and ``+test=both_resets`` (minimum-length resets in each cycle of
        the commit handshake, from a random state), the four-state reset simulation, ``signoff gatesim`` from random
        and all-ones starts
-     - passes, four-state simulation and ``signoff gatesim`` pass in r12
+     - passes, four-state simulation and ``signoff gatesim`` pass in r13
    * - R2
      - A gated S0 loads one cycle late and drops the first pair of a burst. A ``dout_valid`` enabled by ``adv``
        stays high through a gap, and one equal to a delayed ``adv`` sends the cleared pipeline after a reset as ten
@@ -106,14 +109,14 @@ SRAM view, so they are estimates.
      - A core reset loads the defaults into the working configuration, and ``STATUS.DEFAULTS`` shows that no commit
        has acted since.
      - ``signoff gatesim`` from all ones, ``+test=core_reset`` (traffic without a commit after the reset)
-     - passes, ``signoff gatesim`` passes in r12
+     - passes, ``signoff gatesim`` passes in r13
    * - R9
      - The grid had no path from M8 down to the rails. M6 and M8 both run horizontally, so every connection down from
        M8 needs M7 metal, and via stacks along the M8 straps would cut every reserved M7 stripe.
      - serious
      - M7 straps and via landings only in the two thirds of M7 that the block keeps.
      - ``signoff grid`` and ``ir``, ``check-floorplan`` (M7 reservation on the routed database)
-     - passes in r12, drop 1.08% on VDD and 0.96% on VSS, no supply shape in a reserved stripe
+     - passes in r13, drop 1.08% on VDD and 0.98% on VSS, no supply shape in a reserved stripe
    * - R10
      - The delay cannot reach 511 samples. A word offset of 255 puts the read on the address being written, so the
        largest offset is 254 and the largest delay 509.
@@ -129,21 +132,21 @@ SRAM view, so they are estimates.
      - Separate budgets for flop to flop (687 ps), flop to clock-gate enable (547 ps) and SRAM to flop (552 ps).
      - ``signoff slack`` at SS with scan, clock gates, OCV and uncertainty in, and the ``broadcast-timing`` check
        (valid enable, matrix and taps single-cycle with no exception)
-     - passes in r12, setup +27.6 ps at SS and hold +7.1 ps at FF
+     - passes in r13, setup +33.9 ps at SS and hold +9.6 ps at FF
    * - R12
      - Port registers split between gated and free clock branches miss the 30 ps window around the mean clock
        arrival, since the tree builder leaves tens of ps between such branches.
      - minor
      - Port registers are never gated. The output register uses a multiplexer enable.
      - ``signoff clocks``
-     - passes in r12, port registers within 32.6 ps of the mean arrival
+     - passes in r13, port registers within 22.7 ps of the mean arrival
    * - R13
      - Synthesis merges equal flip-flops, so the ``adv`` replicas would collapse into one register that drives the
        whole block.
      - minor
      - The replicas are kept apart in synthesis.
      - ``check-floorplan`` (count of ``adv`` replicas in the synthesized netlist)
-     - passes in r12, five replicas on the final database
+     - passes in r13, five replicas on the final database
    * - R14
      - In the R0 orientation the read data pins sit at the bottom of each macro, 25 to 34 um from a window above the
        row, and the hold buffers of the SRAM inputs have no room in the blocked channels.
@@ -152,7 +155,7 @@ SRAM view, so they are estimates.
        pins are at the foot of the channel, so each SRAM's clock buffer has a row of its own there.
      - ``check-floorplan`` (orientation, clock buffer rows), ``signoff slack`` (read path at SS, hold at FF),
        ``scripts/memory_clocks.tcl`` (buffer distance and clock-pin slew)
-     - passes in r12
+     - passes in r13
    * - R15
      - An even tap count has no centre tap, so the fast-axis offset was undefined at 2 and 4 taps.
      - minor
@@ -221,3 +224,53 @@ SRAM view, so they are estimates.
      - ``DelayLineTest.test_delay_change_one_pointer_r4``, ``+test=delays`` (delay change in traffic against the
        model)
      - passes
+   * - M1
+     - A late fix needs a gate kind that no spare near the fault offers, so the fix takes a long wire and misses
+       timing, or cannot be made in metal at all.
+     - serious
+     - 48 clusters on a 16.8 x 16.2 um grid, each with every kind (inverter, buffer, NAND2, NOR2, AOI21, OAI21,
+       XOR2, scan flop, tie cells), placed after global placement and kept FIRM and dont_touch.
+     - ``spares`` check on the final database (every kind within 20 um of every logic cell, 40 um in the SRAM pin
+       channels), ``check-spares-selftest`` (fails with six clusters removed), both in CI on the spare stage
+     - passes (r13)
+   * - M2
+     - Synthesis folds the revision constant into the read logic, so no metal change can alter ``ID``.
+     - serious
+     - Each revision bit comes from a tie pair kept as a module (``pce_tie_pair``); the spare stage takes out the
+       buffers that synthesis puts behind the pair and sets the two cells side by side.
+     - ``spares`` check (revision items: two abutting cells, one driving the bit), ``+test=registers`` and the
+       power-up read (``ID`` 0x50430104), the trial revision reading 0x02
+     - passes (r13, r13t)
+   * - M3
+     - The routed block does not route again after an edit (r10: 594,000 violations; r11: 186), so neither a hold
+       repair nor a metal fix can be finished.
+     - serious
+     - ``flow/eco_route.tcl``: extraction in a session of its own, the tree's non-default rules off for the route,
+       a restart after each pin without an access point, a stop on any violation left.
+     - r13d (no edit: the causes shown, and a clean route with the rules off and one restart), r13 (the hold
+       stage on a routed block that missed its target: a clock split of 2 nets and 25 hold buffers on 50 nets, each
+       routed clean and kept, hold from +1.0 to +9.6 ps at FF), r13t (the trial ECO, 7 nets routed clean)
+     - passes (r13d, r13, r13t)
+   * - M4
+     - An ECO that moves, resizes or adds a cell, or changes a layer below M1, needs new base masks, which a
+       metal-only release cannot pay for.
+     - serious
+     - The ECO stage stops on any cell added, removed, moved, resized or re-mastered; the fill stays in place.
+     - sign-off ``frozen`` on the trial (base layers and placement against the release's final database),
+       ``scripts/gds_base_layers.py`` (every layer below M1 equal, fails on a copy with one cell swapped)
+     - passes (r13t)
+   * - M5
+     - Spare flops with a tied clock leave unclocked registers, and flops off the chains break the scan checks.
+     - minor
+     - The spare flops' clock pins are on ``core_clk`` and built into the tree; data, scan input and scan enable are
+       tied, and the scan-shift check leaves ``spare_*`` flops out.
+     - the flow's constraint check at placement, sign-off ``constrained``, ``scan-shift``, ``spares`` (a spare
+       flop's inputs tied, its output open, its clock on ``core_clk``)
+     - passes (r13)
+   * - M6
+     - The spares take area and placement room from the logic and cost setup or hold margin.
+     - minor
+     - 1.64% of the placed cell area, placed before timing repair so that repair works around them.
+     - r13 against r12 in ``runs/runs.rst``: setup +33.9 against +27.6 ps, hold +9.6 against +7.1 ps (after the
+       hold stage's repair), cell area 7,282 against 7,169 um2, wire 254,749 against 253,086 um
+     - passes (r13)

@@ -242,6 +242,115 @@ If you time shift mode in OpenSTA with the kit's sequential libraries, note that
 for false and drops every path through a clock gate. The views stage reads copies of those libraries without that
 condition, and you need the same for your own shift timing.
 
+Metal-only changes
+------------------
+
+The macro is built so that a late fix can be made in metal and vias alone, on the release's base layers. It
+carries spare cells over the whole core and a revision field whose bits come from tie cells, and the flow has a
+stage that makes such a change on the routed block and proves that it changed nothing below M1.
+
+Spare cells
+~~~~~~~~~~~
+
+After global placement and scan stitching, ``flow/spares.tcl`` sets 48 spare clusters on a grid of 16.8 x 16.2 um
+over the core, each moved out of the SRAM row to the nearest free rows. A cluster holds 25 spares and the tie cell
+that ties their inputs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Cell
+     - Each cluster
+     - Use
+   * - ``INVx2``, ``BUFx2``
+     - 4, 4
+     - inverting and non-inverting buffers
+   * - ``NAND2x1``, ``NOR2x1``
+     - 4, 4
+     - two-input logic
+   * - ``AOI21x1``, ``OAI21x1``
+     - 2, 2
+     - and-or and or-and functions
+   * - ``XOR2x1``
+     - 2
+     - a polarity that depends on a signal, a compare
+   * - ``SDFHx1``
+     - 1
+     - a spare register, clocked by ``core_clk`` through the tree like the other registers
+   * - ``TIEHIx1``, ``TIELOx1``
+     - 1, 1
+     - constants for a changed input
+   * - ``TIELOx1`` (``spare_NN_tie``)
+     - 1
+     - ties every spare input of the cluster on net ``spare_NN_tied``
+
+Spares are named ``spare_NN_KIND_N``, all LVT, with their outputs open. The spare registers' data, scan input and
+scan enable are tied, so they are on no scan chain and hold a constant. Every spare is FIRM and dont_touch, and
+every tie net dont_touch, so no later stage moves, resizes, buffers or removes them. The 1,248 cells take 1.64% of
+the placed cell area (run r13). The set is sized by reach rather than by count: every logic cell has each kind within 20 um, and
+the cells in the SRAM pin channels, where no cluster fits, within 40 um, and each cluster holds enough for two or
+three separate small fixes in its region. ``scripts/check_spares.tcl`` checks the count, the share, the reach, the
+ties and the kept status on every build (in run r13 every kind was within 12.9 um of every logic cell, and within
+33.8 um in the channels); it is one of the own checks.
+
+.. include:: tables/spare_clusters.rst
+
+Revision ties
+~~~~~~~~~~~~~
+
+``ID[15:8]``, the revision, comes from eight tie pairs, one ``TIEHIx1`` and one ``TIELOx1`` side by side for each
+bit, near the register file's read logic. The bit's net leaves one cell of its pair; the other's output is open.
+Release 1.1 reads revision 0x01.
+
+.. include:: tables/revision_ties.rst
+
+Making a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+1. Write the fix in the RTL, with the revision parameter ``REVISION`` of ``rtl/pce_regfile.v`` raised, and the
+   bench's expectation of it. Show it on the RTL with the bench.
+2. Write the change as scripts in ``eco/`` (``eco/README.rst`` names the procedures): ``eco_revision BIT VALUE``
+   for each revision bit that changes, ``eco_spare KIND X Y`` to take the nearest free spare of a kind, and
+   ``eco_connect INST PIN NET`` to move pins. Only existing cells are reconnected.
+3. ``make eco`` runs the scripts on the routed block. The stage stops if a cell was added, removed, moved, resized
+   or given another master, routes only the changed nets again (``flow/eco_route.tcl``), stops on any routing
+   violation, keeps the fill, and writes database, DEF, netlist and SPEF to ``build/flow/eco/``.
+4. Prove it metal-only: ``scripts/gds_base_layers.py`` compares every layer below M1 of the new GDS with the
+   release's, layer by layer, and ``scripts/check_spares.tcl`` with ``IN_USE`` set to the number of spares taken
+   checks the rest of the set.
+5. Sign it off with the new RTL as its design and the release's final database as the frozen start, keeping ports,
+   pins, outline, placement, base layers and the clock tree: ``signoff/eldfell_pce.trial.toml`` is the pattern.
+   ``equiv`` and ``rtl`` then prove the changed netlist equal to the new RTL.
+6. Renew the views from the new database (``make views VIEW_DB=build/flow/eco/6_final.odb``).
+
+The trial revision 0x02 in ``trial/rev02`` follows these steps with its own target, ``make trial``, and build
+folder, ``build/trial/rev02``. Its RTL patch raises the revision to 0x02 and inverts the ``DEFAULTS`` bit of
+``STATUS`` as read, and its bench arguments make the bench expect both. Its two scripts move ``ID[8]`` to its
+tie-low cell and ``ID[9]`` to its tie-high cell, and put a spare inverter between the last stage of the
+``DEFAULTS`` synchronizer and the read logic, while the scan chain keeps the register's own output. Its figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Figure
+     - Trial 0x02 (run r13t)
+   * - Routing of the change
+     - 7 nets routed again on the routed block, clean after four passes of the router (14 minutes, six threads)
+   * - Cells against the release
+     - none added, removed, moved, resized or re-mastered (the ECO stage, and sign-off ``frozen`` against the
+       release's final database)
+   * - Layers below M1 against the release's GDS
+     - all 18 equal; the same comparison fails on 5 layers with one cell swapped
+   * - Spares
+     - 1 taken (``spare_44_INV_3``, 4.4 um from the synchronizer), 1,247 free
+   * - Sign-off with the trial RTL
+     - SIGNOFF PASS, 31 passed, with ``equiv`` and ``rtl`` proving the netlist equal to the trial's RTL and the
+       bench reading ``ID`` 0x50430204
+   * - Setup at SS and hold at FF
+     - +33.9 ps (func) and +9.6 ps, as in the release
+
 Estimates
 ---------
 
@@ -266,7 +375,8 @@ Measured figures
 ----------------
 
 The figures come from the sign-off run of the final database and from the timing models that ``make views`` writes
-from it. Slack is in ps with 5% OCV, the 10% SRAM derate and the clock uncertainty in.
+from it (``scripts/view_figures.py`` reads their ranges). Slack is in ps with 5% OCV, the 10% SRAM derate and the
+clock uncertainty in.
 
 .. list-table::
    :header-rows: 1
@@ -277,47 +387,47 @@ from it. Slack is in ps with 5% OCV, the 10% SRAM derate and the clock uncertain
      - Run
      - Source
    * - Setup slack at SS
-     - +27.6 ps (func), +528.9 ps (shift)
-     - r12
+     - +33.9 ps (func), +523.5 ps (shift)
+     - r13
      - sign-off
    * - Hold slack at FF
-     - +7.1 ps in both modes, against the +6 ps that flat timing needs
-     - r12
+     - +9.6 ps in both modes, against the +6 ps that flat timing needs
+     - r13
      - sign-off
    * - Mean ``core_clk`` arrival at the registers
-     - 278.2 ps at SS, 205.4 ps at TT, 164.3 ps at FF
-     - r12
+     - 277.0 ps at SS, 204.5 ps at TT, 163.8 ps at FF
+     - r13
      - sign-off
    * - Mean ``apb_clk`` arrival at the registers
-     - 190.4 ps at SS, 138.6 ps at TT, 109.7 ps at FF
-     - r12
+     - 192.2 ps at SS, 139.9 ps at TT, 110.5 ps at FF
+     - r13
      - sign-off
    * - ``core_clk`` port registers from the mean
-     - at most 32.6 ps at SS and 26.9 ps at FF, 67 ps of skew over all registers
-     - r12
+     - at most 22.7 ps at SS and 14.8 ps at FF, 60.1 ps of skew over all registers
+     - r13
      - sign-off
    * - ``core_clk`` clock tree path, early to late
-     - 243.0 to 349.2 ps at SS, 144.5 to 207.0 ps at FF
-     - r12
+     - 243.3 to 334.2 ps at SS, 143.4 to 199.0 ps at FF
+     - r13
      - func models
    * - ``apb_clk`` clock tree path, early to late
-     - 178.8 to 205.7 ps at SS, 103.3 to 121.7 ps at FF
-     - r12
+     - 179.4 to 208.6 ps at SS, 103.6 to 122.8 ps at FF
+     - r13
      - func models
    * - ``din`` setup and hold arcs
-     - setup -145.1 to -77.2 ps and hold 146.7 to 179.4 ps at SS, setup -95.2 to -52.6 ps and hold 95.5 to 118.3 ps
+     - setup -141.2 to -64.4 ps and hold 142.1 to 197.5 ps at SS, setup -94.1 to -33.7 ps and hold 92.8 to 117.0 ps
        at FF
-     - r12
+     - r13
      - func models
    * - ``dout`` clock-to-output at 11.5 fF
-     - 447.3 to 507.9 ps at SS, 255.7 to 282.0 ps at FF
-     - r12
+     - 428.4 to 501.8 ps at SS, 241.9 to 275.9 ps at FF
+     - r13
      - func models
    * - Power of the workload at TT
-     - 69.4 mW, of which 38.6 mW in the SRAMs (22.6 mW of their view, 16 mW assumed), an estimate
-     - r12
+     - 69.5 mW, of which 38.6 mW in the SRAMs (22.6 mW of their view, 16 mW assumed), an estimate
+     - r13
      - sign-off
    * - Static IR drop
-     - ``VDD`` 1.08% (7.6 mV), ``VSS`` 0.96% (6.8 mV) of 0.7 V, an estimate
-     - r12
+     - ``VDD`` 1.08% (7.6 mV), ``VSS`` 0.98% (6.8 mV) of 0.7 V, an estimate
+     - r13
      - sign-off

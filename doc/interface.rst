@@ -258,7 +258,8 @@ zero-extended.
      - ``ID``
      - RO
      - 0x50430100 + ``FD_TAPS``
-     - 31:0 identifier, 0x50430104 at the built ``FD_TAPS`` of 4
+     - 31:16 product 0x5043; 15:8 ``REVISION``, 0x01 in release 1.1, metal-programmable (below); 7:0
+       ``FD_TAPS``. Reads 0x50430104 as built.
    * - 0x004
      - ``CTRL``
      - WO
@@ -334,6 +335,16 @@ zero-extended.
    * - ``CORE_RESET``
      - 1 while the APB side sees the core reset. It rises by the third ``apb_clk`` edge after ``core_rst_n`` falls,
        and falls after the second, third or fourth ``apb_clk`` edge after ``core_rst_n`` rises.
+
+Revision field
+~~~~~~~~~~~~~~
+
+``ID[15:8]`` is the revision. Each of its eight bits comes from a tie pair of its own, one ``TIEHIx1`` and one
+``TIELOx1`` cell placed side by side (``rtl/pce_tie_pair.v``, kept as a module through synthesis), and the bit's net
+leaves one of the two cells; the other cell's output stays open. A metal-only release changes the revision by moving
+each changed bit's net to the other cell of its pair, which takes metal and vias only. Release 1.1 reads revision
+0x01; a metal-only release that follows it is expected to read 0x02 and up. The trial revision 0x02
+(``trial/rev02``, *eldfell-pce integration notes*, section Metal-only changes) was built and signed off this way.
 
 Commit
 ~~~~~~

@@ -1,10 +1,12 @@
 eldfell-pce own checks
 ======================
 
-The installed ``signoff`` command is the sign-off of eldfell-pce. Five short scripts of the project cover what it
+The installed ``signoff`` command is the sign-off of eldfell-pce. Six short scripts of the project cover what it
 does not measure: a scan shift through every chain, a four-state simulation of both resets, the SLVT share, the
-latency from input port to output port, and the single-cycle timing of the block's three broadcasts. They run on the
-final build after ``signoff run`` in ``make signoff``, and you can run them alone on any netlist and database.
+latency from input port to output port, the single-cycle timing of the block's three broadcasts, and the spare
+cells with the revision ties. They run on the final build after ``signoff run`` in ``make signoff``, and you can
+run them alone on any netlist and database. A seventh, the comparison of two GDS files below M1, proves a
+metal-only revision in ``make trial``.
 
 ::
 
@@ -13,6 +15,9 @@ final build after ``signoff run`` in ``make signoff``, and you can run them alon
                                                      another netlist, database and parasitics
     make check-selftest                              every check on the small inputs of tests/checks
     make check-broadcast-selftest                    the broadcast check on spoiled constraints
+    make check-spares SPARES_DB=FILE.odb             the spare check alone (default: the spare stage's database)
+    make check-spares-selftest                       the spare check with six clusters removed
+    make trial-proofs                                the GDS comparison of the trial revision, and its self-test
 
 ``own-checks`` prints the progress of each check and ends with one line for each, ``PASS name: ...`` or
 ``FAIL name: ...``. It fails if any check fails. Work files go to ``build/checks/own``.
@@ -57,6 +62,18 @@ Checks
      - ``scripts/broadcast_timing.tcl``, run by OpenROAD with ``DB`` and ``SPEF`` set
      - every endpoint of the input valid, the active matrix and the filter taps is timed as a single-cycle path with
        positive slack, and no path exception covers any of them
+   * - spares
+     - ``scripts/check_spares.tcl``, run by OpenROAD with ``DB`` set (``IN_USE`` for a metal-only revision)
+     - the spare cells are FIRM and dont_touch, 1 to 2% of the placed cell area, each cluster's tie net reaches only
+       its own spares' inputs, exactly ``IN_USE`` spares are taken (0 in a release), every kind has a free spare
+       within 20 um of every logic cell (40 um in the SRAM pin channels), and each revision bit's tie pair is a
+       tie-high and a tie-low cell abutting on one row, FIRM, with exactly one of them driving the bit. A free spare
+       has its outputs open and its inputs on its cluster's tie net, but for a spare flop's clock pin, which must
+       reach ``core_clk`` through the tree
+   * - gds-base-layers
+     - ``scripts/gds_base_layers.py START.gds CHANGED.gds``, run by ``$PYTHON_EXE``
+     - every layer below M1 of the two top cells (every layer that the kit's layer properties do not name M1 to M9,
+       V1 to V9 or Pad, and every layer that they do not name at all) is equal after flattening, by XOR
 
 Scan shift
 ~~~~~~~~~~
@@ -190,7 +207,7 @@ that stops, runs past 420 s or leaves no result. It prints one table of all sess
 Results on the final build
 --------------------------
 
-``make signoff`` ran the checks on ``build/flow/6_final.v``, ``6_final.odb`` and ``6_final.spef`` of run r12.
+``make signoff`` ran the checks on ``build/flow/6_final.v``, ``6_final.odb`` and ``6_final.spef`` of run r13.
 
 .. list-table::
    :header-rows: 1
@@ -200,7 +217,8 @@ Results on the final build
      - Result
    * - scan-shift
      - PASS. Chains 0 to 6 have 512 flops each, chain 7 has 513, chain 8 on ``apb_clk`` has 195. All 4,292 scan
-       flops are on a chain, and the 6 flops of the three reset synchronizers have no scan. Every chain returned
+       flops are on a chain, the 6 flops of the three reset synchronizers have no scan, and the 48 spare scan flops
+       are left out. Every chain returned
        its pattern with 0 mismatches in 4,882 compared bits.
    * - x-reset
      - PASS on the RTL (1,495 checks) and on the final netlist (1,501 checks). ``ID`` reads 0x50430104 and
@@ -209,9 +227,13 @@ Results on the final build
    * - latency
      - PASS, 12 cycles for sample 0 and 13 for sample 1
    * - slvt-share
-     - PASS, 0.32% of 53,906 logic cells, or 380 of 121,816 with taps, fill and decap
+     - PASS, 0.19% of 55,126 logic cells (107, spares counted), or 240 of 122,185 with taps, fill and decap
    * - broadcast-timing
      - PASS, figures below
+   * - spares
+     - PASS, 1,248 spare cells in 48 clusters, 1.64% of the placed cell area; every kind within 12.9 um of every
+       logic cell, and within 33.8 um of the 3 logic cells in the SRAM pin channels; 8 revision tie pairs, each
+       two abutting cells with one driving its bit
 
 The broadcast check gave these figures. Slack is in ps, and no start-end pair of any group is under an exception
 (6 exceptions in func, 4 in shift).
@@ -231,23 +253,23 @@ The broadcast check gave these figures. Slack is in ps, and no start-end pair of
      - 5
      - 120
      - 0
-     - +394.4
-     - +13.0
-     - +13.0
+     - +375.6
+     - +12.5
+     - +12.5
    * - matrix
      - 96
      - 1,120
      - 0
-     - +280.1
-     - +12.4
-     - +12.4
+     - +285.0
+     - +11.8
+     - +11.8
    * - taps
      - 48
      - 580
      - 0
-     - +140.4
-     - +12.6
-     - +12.6
+     - +118.9
+     - +14.2
+     - +14.2
 
 In shift mode the SDC holds ``scan_en`` at 1, and the kit's clock gate carries the condition ``ENA+(!ENA*SE)`` on
 its ``CLK`` to ``GCLK`` arc, which the timer then takes for false. Read with the kit's libraries, no rising edge
@@ -304,6 +326,10 @@ case. The self-test takes about 10 s and is part of ``make ci``.
      - FAIL, a flop of chain 0 on ``apb_clk``
    * - ``scan_unparsed.patch``
      - FAIL, a behavioural register that the netlist reader does not know
+   * - ``scan_spare_flop.patch``
+     - PASS, a spare flop (``spare_00_SDFH_0``) on ``core_clk`` and on no chain, its inputs tied and its output open
+   * - ``scan_unchained_flop.patch``
+     - FAIL, the same flop named ``flop_extra``: 40 flops traced on chain 0 where 41 are expected
    * - ``x_reset_good.v``
      - PASS
    * - ``x_reset_unknown_valid.patch``
@@ -340,6 +366,16 @@ the multicycle patch FAIL on 9,104 matrix pairs, the false-path patch FAIL on 5,
    * - ``broadcast_taps_false_path.patch``
      - FAIL, ``set_false_path`` from the working taps
 
+The spare check and the GDS comparison have self-tests on real databases. ``make check-spares-selftest`` deletes
+the six clusters nearest the core's center in memory and passes when the check then fails on reach; it runs in
+``make ci`` on the spare stage's database. ``make trial-proofs`` runs the GDS comparison of the trial against the
+release and again with ``--swap-one``, which gives one ``NAND2x1`` instance of the trial's GDS the ``NOR2x1``
+cell, and passes only when the second comparison fails with differing layers.
+
+The scan-shift check leaves out scan flops named ``spare_*``: the spare flops are on no chain by design, and the
+spare check holds their scan input and scan enable tied and their output open. A logic flop given such a name would
+escape both chain checks.
+
 Limits
 ------
 
@@ -351,3 +387,7 @@ timing. The self-test shows that each check can fail on its own kind of fault. I
 every fault of that kind. The broadcast check matches a ``-through`` against the whole fanout of the start, so it can
 count a pair that no path of the exception covers, and it finds the groups by the register names of the RTL, so a
 renamed register leaves its group empty and fails.
+Since the spare cells came in, each session of the broadcast check prints about a thousand warnings "object 'NULL'
+not found" (STA-0101): the check asks for the loads of every driver without parasitics, and for an open spare output
+the timer returns the net ``NULL``. The check counts no loads there, which is right, but it should skip pins without
+a net.

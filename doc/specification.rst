@@ -975,6 +975,33 @@ clock pins hang on the register tree, not on a separate macro tree. Each SRAM ha
 the same net as the nearest leaf buffer of its gated branch, and stands in the open row at the foot of the SRAM's pin
 channel, a few um from its clock pins. The port registers are on ungated branches.
 
+Spare cells and the revision field
+----------------------------------
+
+The block carries what a late fix made in metal alone needs. After global placement and scan stitching, 48 spare
+clusters are set on a grid of 16.8 x 16.2 um over the core, moved out of the SRAM row. Each holds four ``INVx2``,
+four ``BUFx2``, four ``NAND2x1``, four ``NOR2x1``, two ``AOI21x1``, two ``OAI21x1``, two ``XOR2x1``, one ``SDFHx1``
+and one ``TIEHIx1`` and ``TIELOx1`` each, all LVT, with one more ``TIELOx1`` that ties every input of the cluster;
+the outputs stay open. The spare flop's clock pin is on ``core_clk``, so the tree clocks it like the other registers,
+and its data, scan input and scan enable are tied, so it is on no chain. Spares are named ``spare_NN_KIND_N``, and
+they and their tie nets are FIRM and dont_touch, so no later stage moves, resizes, buffers or removes them.
+
+The set is 1,248 cells, about 1.7% of the placed cell area. A fix rarely needs more than a handful of gates, so the
+size is set by reach rather than count: every logic cell must have each kind within 20 um (one short wire of a few
+fF), and the cells in the SRAM pin channels, where no cluster fits, within 40 um. The count per cluster leaves
+enough for two or three independent fixes in one region.
+
+``ID[15:8]`` is the revision, 0x01 in release 1.1. Each bit comes from a tie pair of its own
+(``rtl/pce_tie_pair.v``), one tie-high and one tie-low cell side by side, and the bit's net leaves one of them.
+Synthesis keeps the pair as a module, so the constant is not folded into the read logic. A metal-only release
+changes a bit by moving its net to the other cell of the pair.
+
+A metal-only change is made by scripts in ``eco/`` that reconnect existing cells only (``make eco``): the stage
+stops if a cell is added, removed, moved or resized, routes the changed nets again on the routed block and keeps
+the fill. Its layout is proved metal-only by sign-off's ``frozen`` check (the same cells in the same places) and by
+a comparison of every layer below M1 with the release's GDS. The trial revision 0x02 in ``trial/rev02`` was made
+this way; *eldfell-pce integration notes*, section Metal-only changes, gives its figures.
+
 Verification
 ------------
 
@@ -988,10 +1015,10 @@ run or test that covers each hazard of the design.
 Sign-off is the installed ``signoff`` command, configured in ``signoff/eldfell_pce.toml``. The project's own checks
 cover the rest: the floorplan check (``make check-floorplan``) on the placed and the routed database, a scan shift
 simulation through every chain, a short four-state simulation in which no control output is unknown after reset,
-the SLVT share and the latency on the final netlist (*eldfell-pce own checks*). The block is one flat level with no
-hardened levels below it, so timing across a hierarchy does not apply.
+the SLVT share and the latency on the final netlist, the broadcast timing and the spare cells (*eldfell-pce own
+checks*). The block is one flat level with no hardened levels below it, so timing across a hierarchy does not apply.
 
-.. list-table:: Results of run r12
+.. list-table:: Results of run r13
    :header-rows: 1
    :widths: 40 60
 
@@ -1010,11 +1037,13 @@ hardened levels below it, so timing across a hierarchy does not apply.
    * - Mutants
      - 30 of 30 caught over all modules, 18 of 20 caught in the control logic
    * - Timing with extracted parasitics
-     - setup +27.6 ps at SS, hold +7.1 ps at FF
+     - setup +33.9 ps at SS, hold +9.6 ps at FF
    * - Static drop at the workload's power
-     - 1.08% on ``VDD``, 0.96% on ``VSS``
+     - 1.08% on ``VDD``, 0.98% on ``VSS``
    * - Own checks on the final database and netlist
-     - scan shift, four-state reset, latency, SLVT share, broadcast timing and floorplan check pass
+     - scan shift, four-state reset, latency, SLVT share, broadcast timing, spares and floorplan check pass
+   * - Trial metal-only revision 0x02 (run r13t)
+     - SIGNOFF PASS with the trial RTL, every layer below M1 equal to the release's
 
 The timing, power and drop figures rest on the typical-only SRAM view with its 10% derate and the assumed 4 mW for
 each SRAM, so they are estimates.

@@ -165,3 +165,36 @@ that decided something is beside this table.
      - 53,906
      - 7,169
      - ``r12_release.rst``
+   * - r13d
+     - FD_TAPS 4, frozen RTL (r12's routed database)
+     - detailed route again with no edit, four cases; diagnostic
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 54 spacing violations, then DRT-1231; clean with the rules off and one restart
+     - not counted
+     - not counted
+     - ``r13d_reroute_diagnostic.rst``
+   * - r13
+     - FD_TAPS 4, revision ties, spare cells
+     - whole sign-off from a clean checkout, SIGNOFF PASS; hold stage repaired the routed block
+     - +33.9 (sign-off, SS)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0 beyond the stock classes
+     - 55,126
+     - 7,282
+     - ``r13_release.rst``
+   * - r13t
+     - trial revision 0x02 (``trial/rev02``) on r13's final database
+     - metal-only ECO, proofs and sign-off with the trial RTL, SIGNOFF PASS
+     - +33.9 (sign-off, SS)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0 beyond the stock classes
+     - 55,126
+     - 7,282
+     - ``r13t_trial.rst``
