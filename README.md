@@ -140,8 +140,8 @@ The test command is:
 It runs the model tests, the self-test of the own checks, `signoff run signoff/eldfell_pce.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement and the spare stage (failing on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff
---early` on that database, the floorplan check, and the spare check with its self-test. It took 16 minutes on
-eight threads (`.ci/run` on a clean clone of `43f5157`). Other targets:
+--early` on that database, the floorplan check, and the spare check with its self-test. It took 14 minutes on
+eight threads (`.ci/run` on a clean clone of `fb97523`, with an empty home folder). Other targets:
 
 | Target | Does |
 |---|---|
