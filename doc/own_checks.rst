@@ -387,7 +387,8 @@ timing. The self-test shows that each check can fail on its own kind of fault. I
 every fault of that kind. The broadcast check matches a ``-through`` against the whole fanout of the start, so it can
 count a pair that no path of the exception covers, and it finds the groups by the register names of the RTL, so a
 renamed register leaves its group empty and fails.
-Since the spare cells came in, each session of the broadcast check prints about a thousand warnings "object 'NULL'
-not found" (STA-0101): the check asks for the loads of every driver without parasitics, and for an open spare output
-the timer returns the net ``NULL``. The check counts no loads there, which is right, but it should skip pins without
-a net.
+The spare cells' open outputs are drivers without parasitics whose net the timer names ``NULL``. Before the broadcast
+check skipped them it asked for that net's loads about a thousand times a session, with a warning each time
+(STA-0101, run r13); the answer, no loads, was right. After the change the check gave the same verdict and figures on
+r13's database (worst setup 118.9 ps, hold 11.8 ps in both modes), without the warnings, and
+``make check-broadcast-selftest`` gave every expected verdict on it.

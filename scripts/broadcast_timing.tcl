@@ -204,7 +204,11 @@ foreach line [split $annotation "\n"] {
     }
     set driver [get_pins -quiet $name]
     if {$driver ne ""} {
+        # The timer names the net of an open output (a spare cell's) NULL
         set net [get_nets -quiet -of_objects $driver]
+        if {$net eq "NULL"} {
+            set net ""
+        }
     } elseif {[get_ports -quiet $name] ne ""} {
         set net [get_nets -quiet $name]
     } else {

@@ -20,7 +20,8 @@ checks passed, the figures equal to the record, 3 not applicable). The trial met
 database passed sign-off with its own RTL (run r13t). The figures below come from r13 and r13t, whose RTL, flow,
 constraints, checks and sign-off configuration are those of commit `d5ba3a8`, of which r13 ran a clean checkout.
 Later commits add only the record of r13's figures (`runs/signoff.csv`), the excerpt and figure scripts,
-documents, records and the layout picture. Each figure names its run in [runs/](runs/runs.rst).
+documents, records and the layout picture, and make the broadcast check skip open spare outputs, after which that
+check gave the same verdict and figures on r13's database. Each figure names its run in [runs/](runs/runs.rst).
 
 ## Release 1.1
 
@@ -178,10 +179,6 @@ The block is one flat level with no hardened block below it, so flat timing acro
   chain checks; the spare check holds the real spare flops' inputs tied and outputs open.
 - Only one spare (an inverter) and two revision bits have been used in a trial. No trial has taken a spare flop, and
   the trial hands over no views, so `rebuilt` has nothing to judge in its sign-off.
-- Since the spare cells came in, each session of the broadcast check prints about a thousand warnings "object
-  'NULL' not found" (STA-0101). The check asks for the loads of every driver without parasitics, and for a spare's
-  open output the timer returns the net `NULL`, whose loads it then cannot find. The answer, no loads, is right,
-  but the check should skip pins without a net.
 - Two control mutants survive (`pce_delay_line.v:50`, `eldfell_pce.v:158`). Neither changes an output for any input;
   *eldfell-pce specification* gives the reason for each under Surviving mutants.
 - RTL simulation resolves every synchronizer one way, so the bench never produces the late outcomes that its reset
