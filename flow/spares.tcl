@@ -10,6 +10,7 @@
 # moves, resizes, buffers or removes them.
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/memory_box.tcl
 
 read_db $build_dir/3_2_scan_stitch.odb
 
@@ -196,26 +197,13 @@ set ny [expr {max(1, round([$core dy] / double([to_dbu $pitch_y])))}]
 set step_x [expr {[$core dx] / double($nx)}]
 set step_y [expr {[$core dy] / double($ny)}]
 set margin [to_dbu 3.0]
+lassign [memory_box $block] mx0 my0 mx1 my1
 set centers {}
 for {set j 0} {$j < $ny} {incr j} {
     for {set i 0} {$i < $nx} {incr i} {
         set x [expr {round([$core xMin] + ($i + 0.5) * $step_x)}]
         set y [expr {round([$core yMin] + ($j + 0.5) * $step_y)}]
         # Out of the memory area: to the nearest side of the memories' bounding box
-        set memories {}
-        foreach inst [$block getInsts] {
-            if {[[$inst getMaster] isBlock]} {
-                set box [$inst getBBox]
-                if {$memories eq ""} {
-                    set memories [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-                } else {
-                    lassign $memories mx0 my0 mx1 my1
-                    set memories [list [expr {min($mx0, [$box xMin])}] [expr {min($my0, [$box yMin])}] \
-                        [expr {max($mx1, [$box xMax])}] [expr {max($my1, [$box yMax])}]]
-                }
-            }
-        }
-        lassign $memories mx0 my0 mx1 my1
         if {$x > $mx0 - $margin && $x < $mx1 + $margin && $y > $my0 - $margin && $y < $my1 + $margin} {
             set moves {}
             lappend moves [list [expr {$x - ($mx0 - $margin)}] [expr {$mx0 - $margin}] $y]

@@ -17,13 +17,8 @@ set limits [open $project_root/signoff/eldfell_pce.limits.toml]
 regexp {top_layer\s*=\s*"(\w+)"} [read $limits] -> target_top_layer
 close $limits
 
-set failures 0
-proc verdict {name ok detail} {
-    puts [format "%-4s %-22s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
-    if {!$ok} {
-        incr ::failures
-    }
-}
+set verdict_width 22
+source $project_root/scripts/check_verdict.tcl
 
 # Flow settings
 puts "Settings: $settings_file"

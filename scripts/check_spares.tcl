@@ -18,14 +18,10 @@
 
 set project_root [file normalize [file dirname [info script]]/..]
 source $project_root/flow/settings.tcl
+source $project_root/flow/memory_box.tcl
 
-set failures 0
-proc verdict {name ok detail} {
-    puts [format "%-4s %-26s %s" [expr {$ok ? "ok" : "FAIL"}] $name $detail]
-    if {!$ok} {
-        incr ::failures
-    }
-}
+set verdict_width 26
+source $project_root/scripts/check_verdict.tcl
 
 puts "Database: $::env(DB)"
 read_db $::env(DB)
@@ -235,19 +231,7 @@ verdict spares/share [expr {$share >= 1.0 && $share <= 2.0}] [format "%.2f%% of 
 # Reach: the largest distance from a logic cell to the nearest cluster with each kind
 # Cells inside the memories' bounding box stand in the pin channels and have their own reach.
 lassign $spare_reach reach_core reach_channel
-set memories {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set box [$inst getBBox]
-        if {$memories eq ""} {
-            set memories [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        } else {
-            lassign $memories mx0 my0 mx1 my1
-            set memories [list [expr {min($mx0, [$box xMin])}] [expr {min($my0, [$box yMin])}] \
-                [expr {max($mx1, [$box xMax])}] [expr {max($my1, [$box yMax])}]]
-        }
-    }
-}
+set memories [memory_box $block]
 lassign $memories mx0 my0 mx1 my1
 set logic {}
 set in_channels 0

@@ -20,8 +20,11 @@ checks passed, the figures equal to the record, 3 not applicable). The trial met
 database passed sign-off with its own RTL (run r13t). The figures below come from r13 and r13t, whose RTL, flow,
 constraints, checks and sign-off configuration are those of commit `d5ba3a8`, of which r13 ran a clean checkout.
 Later commits add only the record of r13's figures (`runs/signoff.csv`), the excerpt and figure scripts,
-documents, records and the layout picture, and make the broadcast check skip open spare outputs, after which that
-check gave the same verdict and figures on r13's database. Each figure names its run in [runs/](runs/runs.rst).
+documents, records and the layout picture; make the broadcast check skip open spare outputs, after which that
+check gave the same verdict and figures on r13's database; and share the memories' bounding box between the spare
+stage and the spare check, and the verdict lines between the two Tcl checks. The spare stage rerun with that change
+on r13's scan-stitched database wrote a DEF equal to r13's line for line, and the spare, floorplan and self-test
+checks gave r13's results. Each figure names its run in [runs/](runs/runs.rst).
 
 ## Release 1.1
 
