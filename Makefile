@@ -73,13 +73,14 @@ $(eval $(call openroad_stage,4_cts,$(BUILD)/3_4_place.odb flow/clock_split.tcl,c
 $(eval $(call openroad_stage,5_1_global_route,$(BUILD)/4_cts.odb,global_route))
 $(eval $(call openroad_stage,5_2_route,$(BUILD)/5_1_global_route.odb,detail_route))
 $(eval $(call openroad_stage,5_3_hold,$(BUILD)/5_2_route.odb flow/extract.tcl flow/eco_route.tcl flow/clock_split.tcl,hold_repair))
-$(eval $(call openroad_stage,6_final,$(BUILD)/5_3_hold.odb flow/extract.tcl,final))
+$(eval $(call openroad_stage,5_4_vt,$(BUILD)/5_3_hold.odb flow/extract.tcl,vt_recover))
+$(eval $(call openroad_stage,6_final,$(BUILD)/5_4_vt.odb flow/extract.tcl,final))
 
 floorplan: $(BUILD)/2_3_pdn.odb
 ci-flow: $(BUILD)/3_3_spares.odb
 place: $(BUILD)/3_4_place.odb
 cts: $(BUILD)/4_cts.odb
-route: $(BUILD)/5_3_hold.odb
+route: $(BUILD)/5_4_vt.odb
 
 # Final database and GDS
 # Stream the GDS of a final database, the flow's or an ECO's, from the DEF beside it with the
@@ -90,10 +91,11 @@ route: $(BUILD)/5_3_hold.odb
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 		--output $*/klayout.lyt --reference-dir $(abspath $*) \
 		--lef-files $(abspath $*)/klayout_tech.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-		$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+		$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+		$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
 		--map-files $(wildcard $(PLATFORM_DIR)/*map)
 	GDS_ALLOW_EMPTY=fakeregfile_128x64 klayout -zz -rd design_name=eldfell_pce -rd in_def=$(abspath $*)/6_final.def \
-		-rd in_files="$(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds" \
+		-rd in_files="$(addprefix $(PLATFORM_DIR)/gds/asap7sc7p5t_28_,L_220121a.gds SL_220121a.gds R_220121a.gds)" \
 		-rd seal_file="" -rd out_file=$(abspath $@) -rd tech_file=$(abspath $*)/klayout.lyt -rd layer_map="" \
 		-r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(BUILD)/logs/gds$(if $(filter $(BUILD),$*),,_$(notdir $*)).log
 

@@ -26,7 +26,7 @@ Cell models
 -----------
 
 The PDK ships no Verilog for its standard cells. Every simulation check writes its models at run time with
-``scripts/cell_models.tcl``, which reads the LVT and SLVT SS Liberty files of the kit with ``read_liberty`` and writes
+``scripts/cell_models.tcl``, which reads the LVT, SLVT and RVT SS Liberty files of the kit with ``read_liberty`` and writes
 them out as Verilog into the work folder. The clock gate ``ICGx2_ASAP7_75t_L`` has no Liberty function, so its
 model is written by hand in ``sim/ICGx2_ASAP7_75t_L.v``: the enable ``ENA`` OR the test enable ``SE`` is latched
 while ``CLK`` is low. The SRAMs use ``sim/fakeregfile_128x64.v``. All simulations run in Icarus at zero delay.

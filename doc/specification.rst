@@ -763,7 +763,9 @@ runs at 10 ns with the same uncertainty and is asynchronous to ``core_clk``. Set
 maximum RC and hold at SS and at FF with minimum RC, in every mode, with 5% OCV early and late on cells and nets. The
 SRAM has a typical view only, so its instances carry a 10% derate and every figure that rests on them is an
 estimate. LVT is the main flavour. Timing repair may also use SLVT, which is held to at most 25% of cells (the
-clock tree run r03 used 3 SLVT cells).
+clock tree run r03 used 3 SLVT cells). On the routed block, cells whose paths keep enough setup slack move to a
+slower flavour to lower leakage: SLVT back to LVT, and LVT to RVT (``flow/vt_recover.tcl``); clock-tree cells keep
+their flavour.
 
 Budget
 ~~~~~~

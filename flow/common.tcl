@@ -10,13 +10,23 @@ source $project_root/flow/names.tcl
 set library_dir $platform_dir/lib/NLDM
 set technology_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 set cell_lefs [list $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+# The slow Vt's cells, which the Vt recovery on the routed block adds to the database
+set slow_vt_lef $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
 set macro_lef $platform_dir/lef/$macro_master.lef
 set macro_lib $library_dir/$macro_master.lib
 
-proc corner_libraries {corner} {
+# The flavours are those of the database that is read, or those named. The slow Vt (RVT)
+# enters with the Vt recovery on the routed block; earlier stages neither read nor use it.
+proc corner_libraries {corner {flavours {}}} {
     global library_dir
+    if {![llength $flavours]} {
+        set flavours {LVT SLVT}
+        if {[ord::get_db_block] ne "NULL" && [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] ne "NULL"} {
+            lappend flavours RVT
+        }
+    }
     set files {}
-    foreach vt {LVT SLVT} {
+    foreach vt $flavours {
         foreach family {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
                         SEQ_%s_%s_nldm_220123.lib SIMPLE_%s_%s_nldm_211120.lib.gz} {
             lappend files $library_dir/asap7sc7p5t_[format $family $vt $corner]

@@ -3,7 +3,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/extract.tcl
 
-read_db $build_dir/5_3_hold.odb
+read_db $build_dir/5_4_vt.odb
 source $platform_dir/liberty_suppressions.tcl
 read_corners
 set_parasitics
@@ -29,7 +29,7 @@ foreach row [$block getRows] {
 
 # Fill every row and connect the fill's supplies
 set fillers {}
-foreach vt [list $vt_main $vt_fast] {
+foreach vt [list $vt_main $vt_fast $vt_slow] {
     foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fillers ${cell}_ASAP7_75t_$vt
     }

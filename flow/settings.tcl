@@ -66,6 +66,14 @@ set vt_main L
 set vt_fast SL
 set vt_fast_share_limit 0.25
 set vt_fast_share_plan 0.20
+# On the routed block a fast cell goes back to the main Vt while every path through it keeps
+# this much setup slack at SS, in ps (sign-off's target is 5 ps).
+set vt_recovery_margin 15.0
+# The block's worst setup slack at SS after the recovery, in ps, unless it was lower before
+set vt_recovery_floor 12.0
+# The slow Vt, tried on the routed block for main cells with this much setup slack at SS, in ps
+set vt_slow R
+set vt_slow_slack 80.0
 
 # Placement
 set place_density_margin 0.10

@@ -15,8 +15,8 @@ foreach file [list $::env(DB) $::env(ACTIVITY)] {
     }
 }
 
-# Read the SS views of the flow's flavours and the database
-foreach file [corner_libraries SS] {
+# Read the SS views of the three flavours and the database
+foreach file [corner_libraries SS {LVT SLVT RVT}] {
     read_liberty $file
 }
 read_liberty $macro_lib

@@ -82,7 +82,7 @@ def liberty_files(flow_home):
     families = ["AO_{}_SS_nldm_211120.lib.gz", "INVBUF_{}_SS_nldm_220122.lib.gz", "OA_{}_SS_nldm_211120.lib.gz",
                 "SEQ_{}_SS_nldm_220123.lib", "SIMPLE_{}_SS_nldm_211120.lib.gz"]
     files = [os.path.join(directory, "asap7sc7p5t_" + family.format(flavour))
-             for flavour in ("LVT", "SLVT") for family in families]
+             for flavour in ("LVT", "SLVT", "RVT") for family in families]
     return files + [os.path.join(directory, MACRO + ".lib")]
 
 
@@ -699,7 +699,7 @@ def main():
         say()
         lines.extend(table(["class", "cells", "TT mW", "SS 100 C mW"], rows))
         say()
-        say(f"TT comes from instances.tsv. SS comes from OpenROAD's STA with the SS Liberty of the L and SL cells "
+        say(f"TT comes from instances.tsv. SS comes from OpenROAD's STA with the SS Liberty of the L, SL and R cells "
             f"({os.path.basename(liberty_files(flow_home)[0])} and the rest of that set), the final database and "
             f"the sign-off activity file, which annotated {annotated} of {connected} connected pins "
             "(scripts/power_leakage.tcl). The SRAM has a typical view only, so its "
