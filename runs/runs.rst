@@ -242,3 +242,14 @@ that decided something is beside this table.
      - 56,372
      - 7,378
      - ``r15t_trial.rst``
+   * - r15v
+     - step gates; Vt recovery (``3535a71``) on r15's routed block
+     - Vt recovery, final database, views and sign-off in a scratch clone, SIGNOFF FAIL (``record``, as a changed block must; port skew open as in r15)
+     - +13.2 (sign-off, SS)
+     - 0
+     - +9.4 (sign-off, FF)
+     - 0
+     - 0 beyond the stock classes
+     - 56,372
+     - 7,378
+     - ``r15v_vt_recovery.rst``

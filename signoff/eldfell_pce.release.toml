@@ -20,30 +20,15 @@ built = "build/flow/views/eldfell_pce.*.lib"
 # The hold stage adds delay cells on the paths that miss the hold margin and a clock buffer
 # for any registers whose clock slew is too slow, legalizes only them and routes the changed
 # nets. The Vt recovery then changes the threshold voltage of cells in place, which changes
-# neither their outline nor their pins. Every other cell, the rest of the clock tree, the
-# ports and the outline keep what detailed routing gave them. The tree stage splits registers far from their leaf, but in
-# r15 leaf 18 of clk_rotator_first kept the wire to its split buffer in the memories' pin
-# channels, and its twelve near registers read 59 to 74 ps of clock slew at SS after
-# routing; the hold stage prints each register that it moves (Clock slew: lines).
+# neither their outline nor their pins. Every other cell, the clock tree, the ports and the
+# outline keep what detailed routing gave them. In r15 the hold stage moved twelve registers
+# of a routed clock leaf to a buffer of their own, which this section then excepted; since
+# the tree stage feeds its split buffers from the leaf's input (aeb6f33), the hold stage of
+# r16 moved none, so nothing is excepted. A build whose hold stage prints a "Clock slew:"
+# line fails here until the moved registers are listed.
 [frozen]
 start = "build/flow/5_2_route.odb"
 keep = ["ports", "pins", "outline", "placement", "clock_tree", "logic"]
-except = [
-    "clock_split_buffer_*",
-    "lane_first.output_component[2].partial[106]$_DFF_P_",
-    "lane_first.output_component[2].partial[150]$_DFF_P_",
-    "lane_first.output_component[2].result[4]$_DFF_P_",
-    "lane_first.output_component[3].pair_carry[17]$_DFF_P_",
-    "lane_first.output_component[3].pair_carry[18]$_DFF_P_",
-    "lane_first.output_component[3].pair_sum[17]$_DFF_P_",
-    "lane_first.output_component[3].pair_sum[18]$_DFF_P_",
-    "lane_first.output_component[3].partial[126]$_DFF_P_",
-    "lane_first.output_component[3].partial[127]$_DFF_P_",
-    "lane_first.output_component[3].partial[148]$_DFF_P_",
-    "lane_first.output_component[3].result[5]$_DFF_P_",
-    "lane_first.output_component[3].result[6]$_DFF_P_",
-]
-reason = "hold repair after detailed routing may only add buffers and route the nets that they cut, and the Vt recovery only swaps cells for their twins of another threshold voltage; a clock buffer of its own (clock_split_buffer_*) for the registers whose clock slew the routed leaf made too slow, and the move of those registers to it, are the one change it may make to the tree"
 
 # Faults of the bench's own checks
 [[fault]]
