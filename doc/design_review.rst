@@ -21,8 +21,9 @@ are named as in runs/.
 All eleven bench runs pass, and the 44 model tests pass. Run r13 took the RTL of release 1.1 from a clean checkout
 to GDS and passed the whole sign-off (``make signoff``), with the own checks (scan shift, four-state reset, latency,
 SLVT share, broadcast timing, spares) and ``check-floorplan`` on the final database; run r13t passed sign-off on the
-trial metal-only revision. The timing figures rest on the typical-only
-SRAM view, so they are estimates.
+trial metal-only revision. Run r17 took the RTL of release 1.2 from a clean checkout through the same sign-off and
+checks, and run r17t passed sign-off on the trial revision on r17's final database. The timing figures rest on the
+typical-only SRAM view, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -298,4 +299,5 @@ SRAM view, so they are estimates.
        ``dout_valid``, ``dout_data`` and the APB response at every core cycle, and it fails on a copy with the
        ``rotated`` gate at ``pos`` 1. ``signoff equiv``, ``signoff rtl`` and ``signoff gatesim`` on the release 1.2 build.
      - bench runs and co-simulation pass, with no output difference. ``signoff equiv`` (6 of 6),
-       ``signoff rtl`` (7 of 7) and ``signoff gatesim`` (22 of 22) pass on the release 1.2 candidate r15
+       ``signoff rtl`` (7 of 7) and ``signoff gatesim`` (22 of 22) pass on the release 1.2 candidate r15 and
+       on release 1.2 (r17)

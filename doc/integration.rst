@@ -285,14 +285,14 @@ that ties their inputs:
      - 1
      - ties every spare input of the cluster on net ``spare_NN_tied``
 
-Spares are named ``spare_NN_KIND_N``, all LVT, with their outputs open. The spare registers' data, scan input and
-scan enable are tied, so they are on no scan chain and hold a constant. Every spare is FIRM and dont_touch, and
-every tie net dont_touch, so no later stage moves, resizes, buffers or removes them. The 1,248 cells take 1.64% of
-the placed cell area (run r13). The set is sized by reach rather than by count: every logic cell has each kind within 20 um, and
-the cells in the SRAM pin channels, where no cluster fits, within 40 um, and each cluster holds enough for two or
-three separate small fixes in its region. ``scripts/check_spares.tcl`` checks the count, the share, the reach, the
-ties and the kept status on every build (in run r13 every kind was within 12.9 um of every logic cell, and within
-33.8 um in the channels); it is one of the own checks.
+Spares are named ``spare_NN_KIND_N``, all LVT (the Vt recovery leaves them as they are), with their outputs open. The
+spare registers' data, scan input and scan enable are tied, so they are on no scan chain and hold a constant. Every
+spare is FIRM and dont_touch, and every tie net dont_touch, so no later stage moves, resizes, buffers or removes
+them. The 1,248 cells take 1.62% of the placed cell area (run r17). The set is sized by reach rather than by count:
+every logic cell has each kind within 20 um, and the cells in the SRAM pin channels, where no cluster fits, within 40
+um, and each cluster holds enough for two or three separate small fixes in its region. ``scripts/check_spares.tcl``
+checks the count, the share, the reach, the ties and the kept status on every build (in run r17 every kind was within
+13.0 um of every logic cell, and within 33.8 um in the channels); it is one of the own checks.
 
 .. include:: tables/spare_clusters.rst
 
@@ -301,7 +301,7 @@ Revision ties
 
 ``ID[15:8]``, the revision, comes from eight tie pairs, one ``TIEHIx1`` and one ``TIELOx1`` side by side for each
 bit, near the register file's read logic. The bit's net leaves one cell of its pair; the other's output is open.
-Release 1.1 reads revision 0x01.
+Releases 1.1 and 1.2 read revision 0x01.
 
 .. include:: tables/revision_ties.rst
 
@@ -335,21 +335,21 @@ tie-low cell and ``ID[9]`` to its tie-high cell, and put a spare inverter betwee
    :widths: 40 60
 
    * - Figure
-     - Trial 0x02 (run r13t)
+     - Trial 0x02 (run r17t)
    * - Routing of the change
-     - 7 nets routed again on the routed block, clean after four passes of the router (14 minutes, six threads)
+     - 7 nets routed again on the routed block, clean (the router's passes took 11 minutes on six threads)
    * - Cells against the release
      - none added, removed, moved, resized or re-mastered (the ECO stage, and sign-off ``frozen`` against the
        release's final database)
    * - Layers below M1 against the release's GDS
      - all 18 equal; the same comparison fails on 5 layers with one cell swapped
    * - Spares
-     - 1 taken (``spare_44_INV_3``, 4.4 um from the synchronizer), 1,247 free
+     - 1 taken (``spare_44_INV_3``, 1.8 um from the synchronizer), 1,247 free
    * - Sign-off with the trial RTL
-     - SIGNOFF PASS, 31 passed, with ``equiv`` and ``rtl`` proving the netlist equal to the trial's RTL and the
+     - SIGNOFF PASS, 30 passed, with ``equiv`` and ``rtl`` proving the netlist equal to the trial's RTL and the
        bench reading ``ID`` 0x50430204
    * - Setup at SS and hold at FF
-     - +33.9 ps (func) and +9.6 ps, as in the release
+     - +14.1 ps (func) and +9.7 ps, as in the release
 
 Estimates
 ---------
@@ -387,47 +387,48 @@ clock uncertainty in.
      - Run
      - Source
    * - Setup slack at SS
-     - +33.9 ps (func), +523.5 ps (shift)
-     - r13
+     - +14.1 ps (func), +460.3 ps (shift)
+     - r17
      - sign-off
    * - Hold slack at FF
-     - +9.6 ps in both modes, against the +6 ps that flat timing needs
-     - r13
+     - +9.7 ps in both modes, against the +6 ps that flat timing needs
+     - r17
      - sign-off
    * - Mean ``core_clk`` arrival at the registers
-     - 277.0 ps at SS, 204.5 ps at TT, 163.8 ps at FF
-     - r13
+     - 266.1 ps at SS, 195.9 ps at TT, 156.5 ps at FF
+     - r17
      - sign-off
    * - Mean ``apb_clk`` arrival at the registers
-     - 192.2 ps at SS, 139.9 ps at TT, 110.5 ps at FF
-     - r13
+     - 194.8 ps at SS, 142.0 ps at TT, 112.3 ps at FF
+     - r17
      - sign-off
    * - ``core_clk`` port registers from the mean
-     - at most 22.7 ps at SS and 14.8 ps at FF, 60.1 ps of skew over all registers
-     - r13
+     - at most 35.9 ps at SS and 21.4 ps at FF, 70.6 ps of skew over all registers
+     - r17
      - sign-off
    * - ``core_clk`` clock tree path, early to late
-     - 243.3 to 334.2 ps at SS, 143.4 to 199.0 ps at FF
-     - r13
+     - 223.9 to 342.6 ps at SS, 131.2 to 203.9 ps at FF
+     - r17
      - func models
    * - ``apb_clk`` clock tree path, early to late
-     - 179.4 to 208.6 ps at SS, 103.6 to 122.8 ps at FF
-     - r13
+     - 179.9 to 212.2 ps at SS, 104.2 to 123.2 ps at FF
+     - r17
      - func models
    * - ``din`` setup and hold arcs
-     - setup -141.2 to -64.4 ps and hold 142.1 to 197.5 ps at SS, setup -94.1 to -33.7 ps and hold 92.8 to 117.0 ps
+     - setup -104.1 to -53.2 ps and hold 93.3 to 146.4 ps at SS, setup -77.8 to -45.7 ps and hold 75.5 to 99.9 ps
        at FF
-     - r13
+     - r17
      - func models
    * - ``dout`` clock-to-output at 11.5 fF
-     - 428.4 to 501.8 ps at SS, 241.9 to 275.9 ps at FF
-     - r13
+     - 471.3 to 562.6 ps at SS, 254.7 to 291.7 ps at FF
+     - r17
      - func models
    * - Power of the workload at TT
-     - 69.5 mW, of which 38.6 mW in the SRAMs (22.6 mW of their view, 16 mW assumed), an estimate
-     - r13
+     - 64.2 mW, of which 38.6 mW in the SRAMs (22.6 mW of their view, 16 mW assumed), an estimate; cell leakage
+       0.033 mW at TT and 0.322 mW at SS (100 C)
+     - r17
      - sign-off
    * - Static IR drop
-     - ``VDD`` 1.08% (7.6 mV), ``VSS`` 0.98% (6.8 mV) of 0.7 V, an estimate
-     - r13
+     - ``VDD`` 1.09% (7.6 mV), ``VSS`` 1.10% (7.7 mV) of 0.7 V, an estimate
+     - r17
      - sign-off

@@ -156,7 +156,7 @@ SLVT share
 ~~~~~~~~~~
 
 Only logic cells count: every ``*_ASAP7_75t_*`` instance except taps (``TAPCELL*``), fill (``FILLER*``) and decap
-(``DECAP*``). The SRAMs are left out as well. The final stage fills with both flavours, so counting the SLVT fill and
+(``DECAP*``). The SRAMs are left out as well. The final stage fills with all three flavours, so counting the SLVT fill and
 decap would raise the share without any timing reason. The script prints both figures and holds only the first to
 the limit. On a database it reads every instance with OpenROAD, and on a netlist it reads the cell instances.
 
@@ -207,7 +207,7 @@ that stops, runs past 420 s or leaves no result. It prints one table of all sess
 Results on the final build
 --------------------------
 
-``make signoff`` ran the checks on ``build/flow/6_final.v``, ``6_final.odb`` and ``6_final.spef`` of run r13.
+``make signoff`` ran the checks on ``build/flow/6_final.v``, ``6_final.odb`` and ``6_final.spef`` of run r17.
 
 .. list-table::
    :header-rows: 1
@@ -227,11 +227,11 @@ Results on the final build
    * - latency
      - PASS, 12 cycles for sample 0 and 13 for sample 1
    * - slvt-share
-     - PASS, 0.19% of 55,126 logic cells (107, spares counted), or 240 of 122,185 with taps, fill and decap
+     - PASS, 0.29% of 56,418 logic cells (164, spares counted), or 371 of 123,484 with taps, fill and decap
    * - broadcast-timing
      - PASS, figures below
    * - spares
-     - PASS, 1,248 spare cells in 48 clusters, 1.64% of the placed cell area; every kind within 12.9 um of every
+     - PASS, 1,248 spare cells in 48 clusters, 1.62% of the placed cell area; every kind within 13.0 um of every
        logic cell, and within 33.8 um of the 3 logic cells in the SRAM pin channels; 8 revision tie pairs, each
        two abutting cells with one driving its bit
 
@@ -251,25 +251,25 @@ The broadcast check gave these figures. Slack is in ps, and no start-end pair of
      - Hold, FF, shift
    * - adv
      - 5
-     - 120
+     - 133
      - 0
-     - +375.6
-     - +12.5
-     - +12.5
+     - +128.6
+     - +20.0
+     - +20.0
    * - matrix
      - 96
-     - 1,120
+     - 1,024
      - 0
-     - +285.0
-     - +11.8
-     - +11.8
+     - +111.9
+     - +19.6
+     - +19.6
    * - taps
      - 48
      - 580
      - 0
-     - +118.9
-     - +14.2
-     - +14.2
+     - +55.6
+     - +13.8
+     - +13.8
 
 In shift mode the SDC holds ``scan_en`` at 1, and the kit's clock gate carries the condition ``ENA+(!ENA*SE)`` on
 its ``CLK`` to ``GCLK`` arc, which the timer then takes for false. Read with the kit's libraries, no rising edge

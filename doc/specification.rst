@@ -1094,14 +1094,14 @@ simulation through every chain, a short four-state simulation in which no contro
 the SLVT share and the latency on the final netlist, the broadcast timing and the spare cells (*eldfell-pce own
 checks*). The block is one flat level with no hardened levels below it, so timing across a hierarchy does not apply.
 
-.. list-table:: Results of run r13
+.. list-table:: Results of run r17 (release 1.2)
    :header-rows: 1
    :widths: 40 60
 
    * - Check
      - Result
    * - Whole sign-off (``make signoff``), both modes, every corner
-     - SIGNOFF PASS, 31 checks passed, 3 not applicable
+     - SIGNOFF PASS, 30 checks passed, 4 not applicable; ``--release`` 31 passed
    * - Bench, eleven runs, and gate simulation on both netlists
      - every run passes
    * - Sustained workload (``+test=workload``)
@@ -1111,14 +1111,14 @@ checks*). The block is one flat level with no hardened levels below it, so timin
    * - Coverage
      - 97.6% of lines, 97.3% of branches
    * - Mutants
-     - 30 of 30 caught over all modules, 18 of 20 caught in the control logic
+     - 29 of 30 caught over all modules, 18 of 20 caught in the control logic
    * - Timing with extracted parasitics
-     - setup +33.9 ps at SS, hold +9.6 ps at FF
+     - setup +14.1 ps at SS, hold +9.7 ps at FF
    * - Static drop at the workload's power
-     - 1.08% on ``VDD``, 0.98% on ``VSS``
+     - 1.09% on ``VDD``, 1.10% on ``VSS``
    * - Own checks on the final database and netlist
      - scan shift, four-state reset, latency, SLVT share, broadcast timing, spares and floorplan check pass
-   * - Trial metal-only revision 0x02 (run r13t)
+   * - Trial metal-only revision 0x02 (run r17t)
      - SIGNOFF PASS with the trial RTL, every layer below M1 equal to the release's
 
 The timing, power and drop figures rest on the typical-only SRAM view with its 10% derate and the assumed 4 mW for

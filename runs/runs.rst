@@ -253,3 +253,36 @@ that decided something is beside this table.
      - 56,372
      - 7,378
      - ``r15v_vt_recovery.rst``
+   * - r16
+     - step gates; tree split from the leaf's input (``aeb6f33``), Vt recovery (``3535a71``)
+     - pilot of release 1.2: final database and views (committed in ``1108493``) and sign-off, SIGNOFF FAIL on ``record`` alone (changed block against release 1.1's record)
+     - +14.1 (sign-off, SS)
+     - 0
+     - +9.7 (sign-off, FF; +5.9 before the hold stage)
+     - 0
+     - 0 beyond the stock classes
+     - 56,418
+     - 7,381
+     - ``r16_pilot.rst``
+   * - r17
+     - step gates, release 1.2 (``1108493``)
+     - clean checkout to GDS, views and sign-off: SIGNOFF PASS, ``--release`` SIGNOFF PASS (31 passed); repeats r16 exactly
+     - +14.1 (sign-off, SS)
+     - 0
+     - +9.7 (sign-off, FF; +5.9 before the hold stage)
+     - 0
+     - 0 beyond the stock classes
+     - 56,418
+     - 7,381
+     - ``r17_release.rst``
+   * - r17t
+     - trial revision 0x02 (``trial/rev02``) on r17's final database
+     - metal-only ECO and proofs pass; sign-off of the trial SIGNOFF PASS
+     - +14.1 (sign-off, SS)
+     - 0
+     - +9.7 (sign-off, FF)
+     - 0
+     - 0 beyond the stock classes
+     - 56,418
+     - 7,381
+     - ``r17t_trial.rst``

@@ -2,16 +2,16 @@ name,figure,value
 eldfell_pce,bench_cycles,5990
 eldfell_pce,bench_gsps_per_pol,2.2502
 eldfell_pce,bench_latency_cycles,13
-eldfell_pce,cell_area_um2,7282.07
+eldfell_pce,cell_area_um2,7380.8
 eldfell_pce,core_area_um2,14427.5
 eldfell_pce,die_area_um2,14961.8
 eldfell_pce,excepted_endpoints,640
 eldfell_pce,exceptions,13
-eldfell_pce,hold_slack_ns,0.009602
+eldfell_pce,hold_slack_ns,0.009717
 eldfell_pce,max_delays_ns,0.8888
 eldfell_pce,period_ns,0.8888
-eldfell_pce,power_mw,69.4617
-eldfell_pce,setup_slack_ns,0.033942
-eldfell_pce,synth_cells,53495
-eldfell_pce,timed_endpoints,18046
-eldfell_pce,wire_length_um,254749
+eldfell_pce,power_mw,64.2162
+eldfell_pce,setup_slack_ns,0.014082
+eldfell_pce,synth_cells,53543
+eldfell_pce,timed_endpoints,18072
+eldfell_pce,wire_length_um,260008
