@@ -4,14 +4,15 @@ r16: pilot of release 1.2, sign-off passed but for the record
 r16 was the pilot of the release 1.2 build: the tree stage's split buffers fed from the leaf buffer's input
 (``aeb6f33``) on a full run, and the Vt recovery of ``3535a71`` on its routed block. It started as a clean clone of
 ``075dc0f`` on eight threads with an empty home folder (``make final views NUM_CORES=8``). Its floorplan to
-detailed-routing stages ran that commit's flow, which those stages share with ``3535a71``. After the hold stage the
-working tree of the clone took the flow of ``3535a71`` (only the Vt stage, the final stage, the GDS and the views
-differ), the stage stamps up to the hold stage were renewed without running the stages, and the run went on with
-the Vt stage. The hold stage's database was lost once, since the build was stopped while the stage wrote it, and
-the hold stage ran again from the routed database at the same thread count before the Vt stage. The clone was then
-brought to ``1108493``, whose flow files equal those that ran, and ``make signoff NUM_CORES=6 SIGNOFF_FLAGS="-j 6"``
-ran on the same build (no stage ran again; 16 minutes with the views, the sign-off run, the floorplan check and the
-own checks). The LEF and timing models of ``views/`` were committed from r16 in ``1108493``.
+detailed-routing stages ran that commit's flow; ``3535a71`` changes none of their scripts and only adds, in
+``flow/common.tcl`` and ``flow/settings.tcl``, what the later stages read, so those stages are the same in both.
+After the hold stage the working tree of the clone took the flow of ``3535a71`` (only the Vt stage, the final stage,
+the GDS and the views differ), the stage stamps up to the hold stage were renewed without running the stages, and
+the run went on with the Vt stage. The hold stage's database was lost once, since the build was stopped while the
+stage wrote it, and the hold stage ran again from the routed database at the same thread count before the Vt stage.
+The clone was then brought to ``1108493``, whose flow files equal those that ran, and ``make signoff NUM_CORES=6
+SIGNOFF_FLAGS="-j 6"`` ran on the same build (no stage ran again; 16 minutes with the views, the sign-off run, the
+floorplan check and the own checks). The LEF and timing models of ``views/`` were committed from r16 in ``1108493``.
 
 Times on eight threads: 19 minutes to the global-route stage, 37 minutes of detailed routing, 13 minutes for the
 hold stage (each of its two runs), 4 for the Vt stage, and 8 for the final stage, the GDS and the views.
