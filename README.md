@@ -162,7 +162,7 @@ The test command is:
 It runs the model tests, the self-test of the own checks, `signoff run signoff/eldfell_pce.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement and the spare stage (failing on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff
---early` on that database, the floorplan check, and the spare check with its self-test. It took 14 minutes on
+--early` on that database, the floorplan check, and the spare check with its self-test. It took 13 minutes on
 eight threads (`.ci/run` on a clean clone of `8fc1b5a`, with an empty home folder, 797 s). Other targets:
 
 | Target | Does |
