@@ -20,10 +20,26 @@ proc write_and_extract {folder title args} {
     }
 
     extract_spef $folder/6_final.spef
-    foreach scene {slow fast} {
-        read_spef -corner $scene $folder/6_final.spef
-    }
+    read_corner_spefs $folder/6_final.spef
     report_corners $title
+}
+
+# Read one SPEF at both corners
+proc read_corner_spefs {spef} {
+    foreach scene {slow fast} {
+        read_spef -corner $scene $spef
+    }
+}
+
+# Extract a database in a session of its own and time this session on it
+# Extraction drops the router's patches from the wires it reads, and a detailed route on
+# such wires ended with 594,000 violations (run r10), so a stage that routes again after
+# timing extracts its written database in another session.
+proc extract_apart {db spef} {
+    global project_root
+    exec env EXTRACT_DB=$db EXTRACT_SPEF=$spef \
+        openroad -no_init -threads [ord::thread_count] -exit $project_root/flow/extract.tcl >@ stdout 2>@ stderr
+    read_corner_spefs $spef
 }
 
 # Extract EXTRACT_DB into EXTRACT_SPEF when run on its own

@@ -3,6 +3,7 @@
 source [file dirname [info script]]/common.tcl
 source [file dirname [info script]]/eco_route.tcl
 source [file dirname [info script]]/clock_split.tcl
+source [file dirname [info script]]/extract.tcl
 
 read_db $build_dir/5_2_route.odb
 source $platform_dir/liberty_suppressions.tcl
@@ -13,17 +14,10 @@ set ::clock_tree_built 1
 read_constraints func
 free_scan_enable
 
-# Time the routed block on extracted parasitics
-# Extraction drops the router's patches from the wires it reads, and a detailed route on
-# such wires ended with 594,000 violations (run r10), so it runs in a session of its own.
+# Time the routed block on extracted parasitics, in a session of its own (extract_apart)
 # New nets get placement estimates until they are routed.
-set spef $build_dir/reports/5_2_route.spef
-exec env EXTRACT_DB=$build_dir/5_2_route.odb EXTRACT_SPEF=$spef \
-    openroad -no_init -threads [ord::thread_count] -exit $project_root/flow/extract.tcl >@ stdout 2>@ stderr
 estimate_parasitics -placement
-foreach scene {slow fast} {
-    read_spef -corner $scene $spef
-}
+extract_apart $build_dir/5_2_route.odb $build_dir/reports/5_2_route.spef
 report_corners "detailed routing"
 
 # Registers at the far end of a long clock leaf
@@ -77,14 +71,10 @@ if {$worst_hold >= $hold_target && ![llength $far_groups]} {
     # older block gives a moved pin's net the wire of its old pins, so each edit is routed
     # and extracted before the next is judged.
     proc route_and_time {before name title} {
-        global build_dir project_root
+        global build_dir
         eco_route $before $build_dir/reports/${name}_drc.rpt
         write_db $build_dir/$name.odb
-        exec env EXTRACT_DB=$build_dir/$name.odb EXTRACT_SPEF=$build_dir/reports/$name.spef \
-            openroad -no_init -threads [ord::thread_count] -exit $project_root/flow/extract.tcl >@ stdout 2>@ stderr
-        foreach scene {slow fast} {
-            read_spef -corner $scene $build_dir/reports/$name.spef
-        }
+        extract_apart $build_dir/$name.odb $build_dir/reports/$name.spef
         report_corners $title
     }
 

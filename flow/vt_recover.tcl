@@ -1,6 +1,7 @@
 # eldfell-pce threshold-voltage recovery on the routed database
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/extract.tcl
 
 read_db $build_dir/5_3_hold.odb
 source $platform_dir/liberty_suppressions.tcl
@@ -17,12 +18,7 @@ free_scan_enable
 # block the slack is the extracted one, so a swap is judged on what sign-off will read.
 # The fast and main cells of a kind share their outline and pins and differ only in the
 # implant layers, so a swap needs no placement and no routing.
-set spef $build_dir/reports/5_3_hold.spef
-exec env EXTRACT_DB=$build_dir/5_3_hold.odb EXTRACT_SPEF=$spef \
-    openroad -no_init -threads [ord::thread_count] -exit $project_root/flow/extract.tcl >@ stdout 2>@ stderr
-foreach scene {slow fast} {
-    read_spef -corner $scene $spef
-}
+extract_apart $build_dir/5_3_hold.odb $build_dir/reports/5_3_hold.spef
 report_corners "hold stage, extracted"
 
 # Setup slack at SS and hold slack at FF through a cell, in ps
