@@ -19,8 +19,10 @@ through every stage to GDS and the views and passed the whole sign-off (`make si
 `--release`, with every own check and the floorplan check; the trial metal-only revision on its final database
 (run r17t, `make trial`) passed as well. The figures in this README come from r17 and r17t unless a row names
 another run, and the LEF and timing models in `views/` are r17's (equal to those of the pilot run r16, from which
-they were committed). Release 1.2 is commit `1108493`; the commits after it add run records and documentation
-only. Releases 1.0 and 1.1 were the blocks of runs r12 (`cd57a0a`) and r13 (`d5ba3a8`).
+they were committed). Release 1.2 is commit `1108493`; the commits after it add run records and documentation,
+and `b9a05ad` (the procedure `extract_apart` in `flow/extract.tcl`) shares the extraction in a session of its own between
+the hold, Vt, final and ECO stages; those stages rerun with it on a copy of r17's build gave the same logs,
+netlists, DEFs and views. Releases 1.0 and 1.1 were the blocks of runs r12 (`cd57a0a`) and r13 (`d5ba3a8`).
 
 ## Release 1.2
 
