@@ -286,3 +286,25 @@ that decided something is beside this table.
      - 56,418
      - 7,381
      - ``r17t_trial.rst``
+   * - r18
+     - ``655b520``, release 1.2 with the shared extraction procedure, clean checkout
+     - sign-off SIGNOFF PASS, ``--release`` SIGNOFF PASS, every figure equal to r17's
+     - +14.1 (sign-off, SS)
+     - 0
+     - +9.7 (sign-off, FF)
+     - 0
+     - 0 beyond the stock classes
+     - 56,418
+     - 7,381
+     - ``r18_head_rebuild.rst``
+   * - r18t
+     - trial revision 0x02 (``trial/rev02``) on r18's final database
+     - metal-only ECO and proofs pass; sign-off of the trial SIGNOFF PASS
+     - +14.1 (sign-off, SS)
+     - 0
+     - +9.7 (sign-off, FF)
+     - 0
+     - 0 beyond the stock classes
+     - 56,418
+     - 7,381
+     - ``r18_head_rebuild.rst``

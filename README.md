@@ -21,8 +21,9 @@ through every stage to GDS and the views and passed the whole sign-off (`make si
 another run, and the LEF and timing models in `views/` are r17's (equal to those of the pilot run r16, from which
 they were committed). Release 1.2 is commit `1108493`; the commits after it add run records and documentation,
 and `b9a05ad` (the procedure `extract_apart` in `flow/extract.tcl`) shares the extraction in a session of its own between
-the hold, Vt, final and ECO stages; those stages rerun with it on a copy of r17's build gave the same logs,
-netlists, DEFs and views. Releases 1.0 and 1.1 were the blocks of runs r12 (`cd57a0a`) and r13 (`d5ba3a8`).
+the hold, Vt, final and ECO stages. Run r18 rebuilt `655b520`, which holds that change, from a clean clone in the
+same way: `make signoff`, `--release` and `make trial` (r18t) gave SIGNOFF PASS, its flow logs equal r17's, and its
+views and sign-off figures equal the committed ones (`runs/r18_head_rebuild.rst`). Releases 1.0 and 1.1 were the blocks of runs r12 (`cd57a0a`) and r13 (`d5ba3a8`).
 
 ## Release 1.2
 
@@ -164,8 +165,8 @@ The test command is:
 It runs the model tests, the self-test of the own checks, `signoff run signoff/eldfell_pce.toml --only
 lock,design,bench,coverage,mutants`, the flow through global placement and the spare stage (failing on an
 unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff
---early` on that database, the floorplan check, and the spare check with its self-test. It took 13 minutes on
-eight threads (`.ci/run` on a clean clone of `8fc1b5a`, with an empty home folder, 797 s). Other targets:
+--early` on that database, the floorplan check, and the spare check with its self-test. It took 15 minutes on
+eight threads (`.ci/run` on a clean clone of `655b520`, with an empty home folder, 883 s). Other targets:
 
 | Target | Does |
 |---|---|
@@ -191,7 +192,8 @@ path, so a make run that points `BUILD` at another checkout's build folder rebui
 checkout on eight threads, `make signoff` took 79 minutes: 66 minutes of flow up to the views (33 of them in
 detailed routing, about 17 GB) and 13 minutes for the sign-off run, the floorplan check and the own checks. The
 `--release` run took 10 minutes on eight threads, and `make trial` 32 minutes on six threads
-(r17t), each beside the other.
+(r17t), each beside the other. In r18 the same `make signoff` took 106 minutes with nothing beside it, since each core ran
+slower that day (the first pass of detailed routing took 11 minutes against 9), and `make trial` again 32 minutes.
 
 The block is one flat level with no hardened block below it, so flat timing across a hierarchy does not apply to it.
 
