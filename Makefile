@@ -25,7 +25,8 @@ ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_R
 
 COMMON := flow/common.tcl flow/settings.tcl flow/names.tcl flow/gates.tcl constraints/eldfell_pce.func.sdc
 
-.PHONY: FORCE synth floorplan place cts route final views update-views eco ci-flow early check-floorplan bench ci-signoff ci signoff clean model-test cases picture integration-tables own-checks check-selftest check-broadcast-selftest check-eco-route-selftest check-spares check-spares-selftest trial trial-synth trial-proofs
+.PHONY: FORCE synth floorplan place cts route final views update-views eco ci-flow early check-floorplan bench ci-signoff ci signoff clean model-test cases picture integration-tables own-checks check-selftest check-broadcast-selftest check-eco-route-selftest check-spares check-spares-selftest trial trial-synth trial-proofs \
+	cosim cosim-short cosim-selftest
 
 # Content stamps
 # A stage reruns only when the checksum of its inputs changed. The stamp is rewritten
@@ -347,6 +348,48 @@ check-eco-route-selftest: $(ECO_ROUTE_DB)
 	done; \
 	if [ -n "$$failed" ]; then echo "check-eco-route-selftest failed:$$failed"; exit 1; fi; \
 	echo "check-eco-route-selftest passed"
+
+# Co-simulation of the RTL against a reference commit
+# Both RTL versions are verilated into one C++ harness (tests/cosim), driven alike, and
+# compared at every output port in every core cycle. COSIM_CURRENT_DIR names the folder
+# with the current side's rtl/, sim/ and design.json; the reference's come from COSIM_REF
+# by git archive.
+COSIM_WORK ?= build/cosim
+COSIM_CURRENT_DIR ?= .
+COSIM_REF ?= 1108493
+COSIM_CYCLES ?= 5000000
+COSIM_SEEDS ?= 4
+COSIM_JOBS ?= 4
+COSIM_RUN := python3 tests/cosim/run_cosim.py
+cosim:
+	$(COSIM_RUN) --current $(COSIM_CURRENT_DIR) --reference $(COSIM_REF) --work $(COSIM_WORK)/compare \
+		--cycles $(COSIM_CYCLES) --seeds $(COSIM_SEEDS) --jobs $(COSIM_JOBS)
+
+cosim-short:
+	$(MAKE) --no-print-directory cosim COSIM_CYCLES=200000 COSIM_SEEDS=1
+
+# Self-test of the co-simulation
+# A copy of the working tree's RTL with the fault of COSIM_FAULT must differ from the
+# working tree in a short run, and the working tree must match COSIM_REF over the same run.
+COSIM_FAULT := tests/faults/cosim_rotated_gate_pos1.patch
+cosim-selftest:
+	@rm -rf $(COSIM_WORK)/fault/source && mkdir -p $(COSIM_WORK)/fault/source
+	@cp -r rtl sim design.json $(COSIM_WORK)/fault/source/
+	@patch -s -p1 -d $(COSIM_WORK)/fault/source < $(COSIM_FAULT) \
+		|| { echo "cosim-selftest failed: $(COSIM_FAULT) does not apply"; exit 1; }
+	@echo "== $(COSIM_FAULT) against the working tree"
+	@$(COSIM_RUN) --current $(COSIM_WORK)/fault/source --reference-dir . --work $(COSIM_WORK)/fault \
+		--cycles 200000 --seeds 1 --jobs $(COSIM_JOBS) 2>&1 | tee $(COSIM_WORK)/fault.log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status = 1 ] && tail -1 $(COSIM_WORK)/fault.log | grep -q "^cosim: FAIL: .*first mismatch"; then \
+		echo "== the fault was found"; \
+	else \
+		echo "cosim-selftest failed: exit $$status without a mismatch on the faulty copy"; exit 1; \
+	fi
+	@echo "== working tree against $(COSIM_REF)"
+	@$(MAKE) --no-print-directory cosim COSIM_CURRENT_DIR=. COSIM_CYCLES=200000 COSIM_SEEDS=1 \
+		|| { echo "cosim-selftest failed: the run against $(COSIM_REF) did not pass"; exit 1; }
+	@echo "cosim-selftest passed: the fault differs and the working tree matches $(COSIM_REF)"
 
 clean:
 	rm -rf $(BUILD) build/signoff/eldfell_pce build/signoff/eldfell_pce.early

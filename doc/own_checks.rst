@@ -6,7 +6,8 @@ does not measure: a scan shift through every chain, a four-state simulation of b
 latency from input port to output port, the single-cycle timing of the block's three broadcasts, and the spare
 cells with the revision ties. They run on the final build after ``signoff run`` in ``make signoff``, and you can
 run them alone on any netlist and database. A seventh, the comparison of two GDS files below M1, proves a
-metal-only revision in ``make trial``.
+metal-only revision in ``make trial``. An eighth, a co-simulation of the RTL against the RTL of an earlier commit
+(``make cosim``), shows that a change meant to keep the cycle behaviour keeps it.
 
 ::
 
@@ -18,6 +19,11 @@ metal-only revision in ``make trial``.
     make check-spares SPARES_DB=FILE.odb             the spare check alone (default: the spare stage's database)
     make check-spares-selftest                       the spare check with six clusters removed
     make trial-proofs                                the GDS comparison of the trial revision, and its self-test
+    make cosim                                       the working tree's RTL against 1108493, 4 seeds of 5 million cycles
+    make cosim COSIM_REF=COMMIT COSIM_CYCLES=N COSIM_SEEDS=N
+                                                     another reference commit and length
+    make cosim-short                                 one seed of 200,000 cycles
+    make cosim-selftest                              a copy with a drift fault, then a short run against 1108493
 
 ``own-checks`` prints the progress of each check and ends with one line for each, ``PASS name: ...`` or
 ``FAIL name: ...``. It fails if any check fails. Work files go to ``build/checks/own``.
@@ -376,6 +382,108 @@ The scan-shift check leaves out scan flops named ``spare_*``: the spare flops ar
 spare check holds their scan input and scan enable tied and their output open. A logic flop given such a name would
 escape both chain checks.
 
+Co-simulation
+-------------
+
+``make cosim`` runs the RTL of the working tree and the RTL of a reference commit (``COSIM_REF``, release 1.2's
+``1108493`` by default) side by side and fails at the first core cycle in which any output port differs. Each side
+is verilated from the files of its own ``design.json``, with its own ``sim/fakeregfile_128x64.v`` and
+``sim/ICGx2_ASAP7_75t_L.v``, under a prefix of its own (``Vcurrent`` and ``Vreference``), and both are linked into
+one C++ harness, ``tests/cosim/cosim.cpp``, which ``tests/cosim/run_cosim.py`` builds and runs. The reference's
+``rtl/``, ``sim/`` and ``design.json`` are taken from the commit with ``git archive`` into
+``build/cosim/compare/source-HASH``, so the repository must hold that commit (a shallow clone fails).
+``COSIM_CURRENT_DIR`` points the current side at another folder with the same three entries. The models and the
+harness are compiled at -O2, the models' start-up code at -O1.
+
+Every register and SRAM word of both models starts from a random value (Verilator ``--x-initial unique``), and the
+two models get different seeds (2\ *s* for the current side and 2\ *s* + 1 for the reference, where *s* is the
+seed of the run), so they power up in different states. Both resets are held low from time zero for 40 to 100 ns,
+and the comparison starts at the first ``core_clk`` edge after both have been released. From then on a register
+that a reset leaves uncleared and that reaches an output shows as a difference. An unknown value in the RTL, such
+as the SRAM model's read of the row being written, also takes a random value in each model (``--x-assign unique``).
+
+``core_clk`` runs at 889 ps, the whole picosecond nearest 1,125 MHz, and ``apb_clk`` at 10 ns with a random start
+phase. Forty-five ``core_clk`` periods are 5 ps longer than four ``apb_clk`` periods, so the ``apb_clk`` edges pass
+through every phase of ``core_clk`` about every 8,000 core cycles. Inputs change at the falling edge of their clock,
+and ``scan_en`` and ``scan_in`` are held at 0. Both models get exactly the same inputs.
+
+.. list-table:: Stimulus
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Input
+     - Drive
+   * - ``din_valid``
+     - Bursts of 1 to 20,000 pairs, each followed by a gap of 0 cycles (30%), 1 (20%), 2 or 3, 4 to 31, 32 to 600,
+       or 600 to 30,000 (5%). One stretch in seven is 16 to 20,000 cycles of random valid at a random density.
+       ``din_valid`` is low at the first four ``core_clk`` edges after ``core_rst_n`` rises, and the stream goes on
+       through every core reset.
+   * - ``din_data``
+     - Random in every cycle, valid or not. One pair in five is built from the components 0x7f, 0x80, 0x81, 0x7e,
+       0x00, 0x01, 0xff and 0xfe, for the rounding and saturation paths.
+   * - ``core_rst_n``
+     - Asserted 20 to 100,000 core cycles after the last release, spread evenly over the decades. In 35% of cases
+       it stays low for 1 ps to 40 ns, shorter than the specified minimum, and otherwise for 40 to 160 ns, or up to
+       5 us in one case in ten. One core reset in five takes ``apb_rst_n`` down at the same time.
+   * - ``apb_rst_n``
+     - Asserted 5 to 10,000 ``apb_clk`` cycles after the last release, with the lengths of the core reset.
+   * - APB
+     - After the first reset, every shadow register with a non-zero ``DRIFT_STEP`` and then a commit. From then on
+       a random mix of configurations, single accesses and pauses of 1 to 3,000 cycles. A configuration writes a
+       random half of the shadow registers with some read-backs, commits, polls ``STATUS`` until ``PENDING`` falls
+       and reads ``COMMIT_INDEX``. A single access goes to any register, to ``TAP4`` to ``TAP15``, to another
+       unmapped or a misaligned address, or writes a read-only register, a second commit, a value out of range or
+       bits above a field. ``apb_psel`` is low at the first four ``apb_clk`` edges after ``apb_rst_n`` rises, and a
+       transfer is dropped when an APB reset starts.
+
+At every rising edge of ``core_clk`` the harness compares ``dout_valid``, ``dout_data``, ``apb_prdata``,
+``apb_pready``, ``apb_pslverr`` and ``scan_out``, which the RTL ties low. The APB master reads its responses from
+the current side, which until the first difference is the same as the reference.
+
+``COSIM_CYCLES`` sets the compared core cycles of each seed (5,000,000), ``COSIM_SEEDS`` the number of seeds from 1
+(4), and ``COSIM_JOBS`` the seeds run at a time and the threads of each Verilator build (4). Each seed prints its
+progress ten times, and the run ends with ``cosim: PASS: ...`` or ``cosim: FAIL: ...``. A failure names the seed,
+the core cycle counted from the start of the comparison, the port and both values. The target also fails when a
+build fails, a seed stops without a verdict or no cycle is compared. Work files and one log for each seed go to
+``build/cosim/compare``. ``make cosim-short`` runs one seed of 200,000 cycles.
+
+.. list-table:: Results on the RTL of release 1.2, unchanged since ``1108493``
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Run
+     - Time
+     - Result
+   * - ``make cosim``, against ``1108493``
+     - 38 s
+     - PASS, 20,000,000 core cycles over four seeds with 15,719,050 output pairs, 1,699 core resets (580 short),
+       1,940 APB resets (710 short), 101,098 APB transfers and 6,733 commits seen to act
+   * - ``make cosim COSIM_REF=d5ba3a8``, against release 1.1
+     - 40 s
+     - PASS, the same 20,000,000 core cycles. Release 1.1 clocks every step register at each adv edge, without
+       the step gates.
+   * - ``make cosim-short``
+     - 17 s
+     - PASS, 200,000 core cycles
+   * - ``make cosim-selftest``
+     - 36 s
+     - FAIL of the faulty copy at core cycle 1206 on ``dout_data``, then PASS against ``1108493``
+
+The times are wall-clock times with four processes, each from an empty ``build/cosim``. The two Verilator builds
+of a run take 16 to 20 s, and four seeds of 5,000,000 cycles run side by side in 22 to 28 s.
+
+Self-test of the co-simulation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make cosim-selftest`` applies ``tests/faults/cosim_rotated_gate_pos1.patch`` to a copy of the working tree's
+``rtl/``, ``sim/`` and ``design.json`` in ``build/cosim/fault``. The patch opens the gate of the drift unit's
+``rotated`` register at ``pos`` 1 instead of 2, so the register loads in the same edge as ``rotation_round`` and
+adds the rotation of the previous period to the quaternion (design review row P1). The copy runs against the
+unpatched working tree for one seed of 200,000 cycles, in which the first configuration after power-up writes a
+non-zero ``DRIFT_STEP``. The target passes only when that run ends in ``cosim: FAIL:`` with a mismatch and the
+working tree then passes a run of the same length against ``COSIM_REF``. Seeds 1 to 9 all found the fault, between
+core cycles 1,136 and 16,350.
+
 Limits
 ------
 
@@ -392,3 +500,7 @@ check skipped them it asked for that net's loads about a thousand times a sessio
 (STA-0101, run r13); the answer, no loads, was right. After the change the check gave the same verdict and figures on
 r13's database (worst setup 118.9 ps, hold 11.8 ps in both modes), without the warnings, and
 ``make check-broadcast-selftest`` gave every expected verdict on it.
+The co-simulation compares two RTL versions with each other, not with the specification, so a fault that both
+share passes. It runs at zero delay and resolves every synchronizer the same way in both models, so it shows no
+difference that only a late synchronizer outcome would bring out. Its stimulus keeps the four idle edges after each
+release and never drives ``scan_en``.
