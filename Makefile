@@ -216,11 +216,12 @@ bench:
 ci-signoff:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
 
-# Continuous integration: the model tests, sign-off of the sources, the flow through global placement
-# and the spare cells, the early constraint check on that database, the floorplan check and the
-# spare check with its self-test
+# Continuous integration: the model tests, sign-off of the sources, a short co-simulation against
+# the reference commit, the flow through global placement and the spare cells, the early constraint
+# check on that database, the floorplan check and the spare check with its self-test
 # Every step runs even after one fails, so that one run shows every failure.
-CI_STEPS := model-test check-selftest ci-signoff ci-flow early check-floorplan check-spares check-spares-selftest
+CI_STEPS := model-test check-selftest ci-signoff cosim-short ci-flow early check-floorplan check-spares \
+	check-spares-selftest
 ci:
 	@failed=""; \
 	for step in $(CI_STEPS); do \

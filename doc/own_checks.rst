@@ -22,7 +22,7 @@ metal-only revision in ``make trial``. An eighth, a co-simulation of the RTL aga
     make cosim                                       the working tree's RTL against 1108493, 4 seeds of 5 million cycles
     make cosim COSIM_REF=COMMIT COSIM_CYCLES=N COSIM_SEEDS=N
                                                      another reference commit and length
-    make cosim-short                                 one seed of 200,000 cycles
+    make cosim-short                                 one seed of 200,000 cycles, in make ci
     make cosim-selftest                              a copy with a drift fault, then a short run against 1108493
 
 ``own-checks`` prints the progress of each check and ends with one line for each, ``PASS name: ...`` or
@@ -445,7 +445,7 @@ the current side, which until the first difference is the same as the reference.
 progress ten times, and the run ends with ``cosim: PASS: ...`` or ``cosim: FAIL: ...``. A failure names the seed,
 the core cycle counted from the start of the comparison, the port and both values. The target also fails when a
 build fails, a seed stops without a verdict or no cycle is compared. Work files and one log for each seed go to
-``build/cosim/compare``. ``make cosim-short`` runs one seed of 200,000 cycles.
+``build/cosim/compare``. ``make cosim-short`` runs one seed of 200,000 cycles and is part of ``make ci``.
 
 .. list-table:: Results on the RTL of release 1.2, unchanged since ``1108493``
    :header-rows: 1
