@@ -23,7 +23,8 @@ ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_R
 	WORK_HOME=$(abspath $(BUILD))/orfs RTL_FILES="$(abspath $(RTL_FILES))" NUM_CORES=$(NUM_CORES) \
 	YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad) DONT_USE_CELLS="$(DONT_USE_CELLS)"
 
-COMMON := flow/common.tcl flow/settings.tcl flow/names.tcl flow/gates.tcl constraints/eldfell_pce.func.sdc
+COMMON := flow/common.tcl flow/settings.tcl flow/names.tcl flow/gates.tcl constraints/eldfell_pce_1250.func.sdc \
+	constraints/eldfell_pce_1250.shift.sdc
 
 .PHONY: FORCE synth floorplan place cts route final views update-views eco ci-flow early check-floorplan bench ci-signoff ci signoff clean model-test cases picture integration-tables own-checks check-selftest check-broadcast-selftest check-eco-route-selftest check-spares check-spares-selftest trial trial-synth trial-proofs
 
@@ -42,7 +43,7 @@ define stage
 endef
 
 # Synthesis by ORFS
-$(BUILD)/synth.md5: $(RTL_FILES) flow/config.mk flow/synth_keep.tcl constraints/eldfell_pce.func.sdc FORCE
+$(BUILD)/synth.md5: $(RTL_FILES) flow/config.mk flow/synth_keep.tcl constraints/eldfell_pce_1250.func.sdc FORCE
 	$(call stamp)
 
 $(NETLIST): $(BUILD)/synth.md5

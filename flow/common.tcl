@@ -67,18 +67,22 @@ proc set_cell_rules {} {
 }
 
 # Read a mode's SDC and stop on any name that matches nothing
-proc read_constraints {mode} {
-    global project_root
+proc read_constraints {mode {grade ""}} {
+    global project_root flow_constraints
+    if {$grade eq ""} {
+        set grade $flow_constraints
+    }
     set ::clock_tree_built [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+    set file constraints/$grade.$mode.sdc
     utl::teeStringBegin
-    set failed [catch {source $project_root/constraints/eldfell_pce.$mode.sdc} message]
+    set failed [catch {source $project_root/$file} message]
     set log [utl::teeStringEnd]
     if {$failed} {
-        utl::error FLW 1 "constraints/eldfell_pce.$mode.sdc: $message"
+        utl::error FLW 1 "$file: $message"
     }
     set unmatched [regexp -all -line {^\[WARNING STA-\d+\].*not found} $log]
     if {$unmatched} {
-        utl::error FLW 2 "constraints/eldfell_pce.$mode.sdc: $unmatched names match nothing"
+        utl::error FLW 2 "$file: $unmatched names match nothing"
     }
 }
 
@@ -87,8 +91,8 @@ proc read_constraints {mode} {
 # pins from repair. The flow frees it so that repair builds its buffer tree and fixes hold
 # on the scan paths. The tester changes scan_en only between shift cycles: it arrives up to
 # 4 ns after one edge of the 10 ns shift clock and is sampled at the next, which leaves the
-# block 6 ns, the shift mode's scan port budget. Against the flow's 888.8 ps core_clk that
-# is an input delay of 888.8 - 6000 ps, so no exception is needed.
+# block 6 ns, the shift mode's scan port budget. Against the flow's core_clk period that
+# is an input delay of the period less 6000 ps, so no exception is needed.
 proc free_scan_enable {} {
     unset_case_analysis [get_ports scan_en]
     set outside [at_mean_arrival core_clk]

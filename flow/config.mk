@@ -5,7 +5,7 @@ export DESIGN_NAME     = eldfell_pce
 export DESIGN_NICKNAME = eldfell_pce
 export PLATFORM        = asap7
 export VERILOG_FILES  ?= $(RTL_FILES)
-export SDC_FILE       ?= $(PROJECT_ROOT)/constraints/eldfell_pce.func.sdc
+export SDC_FILE       ?= $(PROJECT_ROOT)/constraints/eldfell_pce_1250.func.sdc
 
 # Slow corner, LVT first so that flops and buffers are LVT, SLVT for the later Vt plan
 export CORNER       = WC
@@ -15,7 +15,7 @@ export ASAP7_USE_VT = LVT SLVT
 export ADDER_MAP_FILE =
 export SYNTH_ARGS     = -noabc
 export ABC_AREA       = 0
-export ABC_CLOCK_PERIOD_IN_PS = 888.8
+export ABC_CLOCK_PERIOD_IN_PS = 800
 
 # Flat synthesis; the replicas of adv and the reset copies carry keep attributes
 export SYNTH_HIERARCHICAL = 0

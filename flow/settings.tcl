@@ -1,5 +1,10 @@
 # eldfell-pce flow settings
 
+# Constraints
+# The flow closes against the 1,250 MHz grade. The 1,125 MHz grade signs off on the same
+# database with its own SDC.
+set flow_constraints eldfell_pce_1250
+
 # Floorplan
 # Core area is the synthesized cell and macro area over the utilization, unless the
 # outline is frozen here as {width height} in um. The outline was frozen with the RTL at

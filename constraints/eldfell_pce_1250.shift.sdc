@@ -1,0 +1,77 @@
+# eldfell-pce scan shift mode, 1,250 MHz grade
+
+# Times in ps and capacitances in fF, the units of the ASAP7 Liberty files.
+
+# core_clk, shifted at 100 MHz
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+set_clock_uncertainty -setup 27 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# apb_clk, 100 MHz, asynchronous to core_clk
+create_clock -name apb_clk -period 10000 [get_ports apb_clk]
+set_clock_uncertainty -setup 27 [get_clocks apb_clk]
+set_clock_uncertainty -hold 10 [get_clocks apb_clk]
+
+# Scan enable is held high by the tester for the whole shift.
+set_case_analysis 1 [get_ports scan_en]
+# The tester holds both resets inactive while it shifts.
+set_case_analysis 1 [get_ports {core_rst_n apb_rst_n}]
+
+# Drivers and loads of every port
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The memory has a typical view only, so its arcs carry a wider derate.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+
+# Port budgets count from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set apb_outside [at_mean_arrival apb_clk]
+
+# Scan ports, south edge
+# The tester's channel and the chip's scan pads and wiring take up to 4 ns of the 10 ns
+# shift period each way, which leaves the block about 6 ns for its own path.
+set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_input_delay {*}$core_outside -max 4000 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 4000 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$apb_outside -max 4000 [get_ports {scan_in[8]}]
+set_input_delay {*}$apb_outside -min 0 [get_ports {scan_in[8]}]
+set_output_delay {*}$apb_outside -max 4000 [get_ports {scan_out[8]}]
+set_output_delay {*}$apb_outside -min 0 [get_ports {scan_out[8]}]
+
+# Functional ports keep their functional budgets, so that every path stays timed
+set sample_inputs [get_ports {din_valid din_data[*]}]
+set_input_delay {*}$core_outside -max 355 $sample_inputs
+set_input_delay {*}$core_outside -min 0 $sample_inputs
+set sample_outputs [get_ports {dout_valid dout_data[*]}]
+set_output_delay {*}$core_outside -max 400 $sample_outputs
+set_output_delay {*}$core_outside -min 0 $sample_outputs
+set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set apb_outputs [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+set_input_delay {*}$apb_outside -max 5000 $apb_inputs
+set_input_delay {*}$apb_outside -min 0 $apb_inputs
+set_output_delay {*}$apb_outside -max 5000 $apb_outputs
+set_output_delay {*}$apb_outside -min 0 $apb_outputs
+
+# Crossings between the clocks
+# Chains never mix clocks, so the only paths from core_clk to apb_clk are the functional
+# crossings into synchronizers and qualified data, bounded as in functional mode.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# The same crossings have no hold relation between asynchronous clocks.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# The paths from apb_clk to core_clk are the functional crossings, bounded as in functional mode.
+set_max_delay 800 -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# The same crossings have no hold relation between asynchronous clocks.
+set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
