@@ -1,6 +1,6 @@
 # eldfell-pce sign-off: the release's design, files, views and frozen start
 
-design = "design.json"
+design = "$design"
 
 [files]
 synth = "build/flow/orfs/results/asap7/eldfell_pce/base/1_2_yosys.v"

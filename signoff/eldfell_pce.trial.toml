@@ -1,11 +1,11 @@
 # eldfell-pce sign-off: the trial metal-only revision (make trial)
 #
 # The trial's RTL is the release's with trial/rev02/rtl.patch, its bench expectation in the
-# trial's design file (scripts/trial_design.py). Its synthesized netlist comes from that
-# RTL, and its layout from the release's final database by the ECO scripts of
+# trial's design file of each grade (scripts/trial_design.py). Its synthesized netlist comes
+# from that RTL, and its layout from the release's final database by the ECO scripts of
 # trial/rev02/eco alone.
 
-design = "build/trial/rev02/design.json"
+design = "build/trial/rev02/$design"
 
 [files]
 synth = "build/trial/rev02/flow/orfs/results/asap7/eldfell_pce/base/1_2_yosys.v"
