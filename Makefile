@@ -13,7 +13,6 @@ RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("des
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 NETLIST := $(BUILD)/orfs/results/asap7/eldfell_pce/base/1_2_yosys.v
 OPENROAD := openroad -no_init -threads $(NUM_CORES) -exit
-SIGNOFF_CONFIG := signoff/eldfell_pce.toml
 export FLOW_HOME
 export FLOW_BUILD := $(BUILD)
 
@@ -22,6 +21,15 @@ DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 ORFS := $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk PROJECT_ROOT=$(CURDIR) \
 	WORK_HOME=$(abspath $(BUILD))/orfs RTL_FILES="$(abspath $(RTL_FILES))" NUM_CORES=$(NUM_CORES) \
 	YOSYS_EXE=$(shell command -v yosys) OPENROAD_EXE=$(shell command -v openroad) DONT_USE_CELLS="$(DONT_USE_CELLS)"
+
+# Speed grades
+# Every grade signs off the same database against its own limits, SDC and design file
+# (signoff/GRADE.toml, constraints/GRADE.MODE.sdc), into build/signoff/GRADE. The flow
+# closes against the grade that flow/settings.tcl names.
+GRADES ?= eldfell_pce eldfell_pce_1250
+DESIGNS := design.json design_1250.json
+FLOW_GRADE := $(shell sed -n 's/^set flow_constraints //p' flow/settings.tcl)
+SIGNOFF_OUT := build/signoff
 
 COMMON := flow/common.tcl flow/settings.tcl flow/names.tcl flow/gates.tcl constraints/eldfell_pce_1250.func.sdc \
 	constraints/eldfell_pce_1250.shift.sdc
@@ -105,21 +113,27 @@ $(BUILD)/6_final.spef: $(BUILD)/6_final.odb ;
 
 final: $(BUILD)/6_final.odb $(BUILD)/6_final.gds
 
-# Hand-off views: GDS, LEF, Liberty by mode at SS and FF, netlist, SPEF and SDC by mode
+# Hand-off views: GDS, LEF, Liberty by mode at SS and FF, netlist, SPEF and SDC by mode and grade
 # VIEW_DB names the database to hand off, such as an ECO's, with its SPEF and GDS beside it.
-# The kit's extraction rules hold one corner, so one SPEF serves SS and FF.
+# The kit's extraction rules hold one corner, so one SPEF serves SS and FF. The LEF and
+# Liberty serve every grade; the sessions that write them write the flow grade's SDC, and each
+# other grade's SDC is written in a slow session of its own.
 VIEW_DB ?= $(BUILD)/6_final.odb
 VIEW_SPEF ?= $(VIEW_DB:.odb=.spef)
 VIEW_GDS ?= $(VIEW_DB:.odb=.gds)
 VIEW_DIR ?= $(BUILD)/views
 export VIEW_DB VIEW_SPEF VIEW_DIR
 views: $(VIEW_DB) $(VIEW_SPEF) $(VIEW_GDS)
-	rm -f $(VIEW_DIR)/eldfell_pce.*
+	rm -f $(foreach grade,$(sort $(GRADES) $(FLOW_GRADE)),$(VIEW_DIR)/$(grade).*)
 	mkdir -p $(VIEW_DIR) $(BUILD)/logs
 	for mode in func shift; do \
 		for corner in slow fast; do \
 			VIEW_MODE=$$mode VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 \
 				| tee $(BUILD)/logs/views_$${mode}_$$corner.log || exit 1; \
+		done; \
+		for grade in $(filter-out $(FLOW_GRADE),$(GRADES)); do \
+			VIEW_MODE=$$mode VIEW_CORNER=slow VIEW_GRADE=$$grade $(OPENROAD) flow/views.tcl 2>&1 \
+				| tee $(BUILD)/logs/views_$${mode}_$$grade.log || exit 1; \
 		done; \
 	done
 	cp $(VIEW_GDS) $(VIEW_DIR)/eldfell_pce.gds
@@ -142,20 +156,22 @@ eco: $(BUILD)/6_final.odb
 # its own, for the equivalence checks; its layout is the release's final database changed by
 # the scripts of trial/TRIAL/eco alone. The proofs compare its GDS with the release's below M1
 # (and fail on a copy with one cell swapped) and count the spares it took; sign-off then runs
-# on the trial's design, files and frozen start (signoff/eldfell_pce.trial.toml).
+# at every grade on the trial's design, files and frozen start (signoff/eldfell_pce.trial.toml),
+# each grade with a design file of its own.
 TRIAL ?= rev02
 TRIAL_DIR := trial/$(TRIAL)
 TRIAL_BUILD := build/trial/$(TRIAL)
 TRIAL_IN_USE ?= 1
 TRIAL_SIGNOFF_FLAGS ?=
+TRIAL_DESIGNS := $(addprefix $(TRIAL_BUILD)/,$(DESIGNS))
 
-$(TRIAL_BUILD)/design.md5: design.json $(RTL_FILES) $(TRIAL_DIR)/rtl.patch $(TRIAL_DIR)/bench.args scripts/trial_design.py FORCE
+$(TRIAL_BUILD)/design.md5: $(DESIGNS) $(RTL_FILES) $(TRIAL_DIR)/rtl.patch $(TRIAL_DIR)/bench.args scripts/trial_design.py FORCE
 	$(call stamp)
 
-$(TRIAL_BUILD)/design.json: $(TRIAL_BUILD)/design.md5
-	python3 scripts/trial_design.py $(TRIAL_DIR) $(TRIAL_BUILD)
+$(TRIAL_DESIGNS) &: $(TRIAL_BUILD)/design.md5
+	python3 scripts/trial_design.py $(TRIAL_DIR) $(TRIAL_BUILD) $(DESIGNS)
 
-trial-synth: $(TRIAL_BUILD)/design.json
+trial-synth: $(TRIAL_DESIGNS)
 	$(MAKE) --no-print-directory synth BUILD=$(TRIAL_BUILD)/flow \
 		RTL_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("$(TRIAL_BUILD)/design.json"))["files"]))')"
 
@@ -184,7 +200,13 @@ trial-proofs: $(BUILD)/6_final.gds $(TRIAL_BUILD)/6_final.gds
 		| tee $(TRIAL_BUILD)/spares.log
 
 trial: trial-synth trial-proofs
-	signoff run $(SIGNOFF_CONFIG) -D variant=trial --out build/signoff/eldfell_pce-trial $(TRIAL_SIGNOFF_FLAGS)
+	@failed=""; \
+	for grade in $(GRADES); do \
+		echo "== trial sign-off of $$grade"; \
+		signoff run signoff/$$grade.toml -D variant=trial --out $(SIGNOFF_OUT)/$$grade-trial $(TRIAL_SIGNOFF_FLAGS) \
+			|| failed="$$failed $$grade"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make trial failed:$$failed"; exit 1; fi
 
 # Checks
 CHECK_DB ?= $(BUILD)/3_3_spares.odb
@@ -192,7 +214,13 @@ check-floorplan: $(CHECK_DB)
 	DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl
 
 early: $(BUILD)/3_3_spares.odb
-	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/3_3_spares.odb
+	@failed=""; \
+	for grade in $(GRADES); do \
+		echo "== early check of $$grade"; \
+		signoff run signoff/$$grade.toml --early $(BUILD)/3_3_spares.odb --out $(SIGNOFF_OUT)/$$grade.early \
+			|| failed="$$failed $$grade"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make early failed:$$failed"; exit 1; fi
 
 # Spare cells and revision ties, on the database that SPARES_DB names
 SPARES_DB ?= $(BUILD)/3_3_spares.odb
@@ -211,14 +239,30 @@ check-spares-selftest: $(SPARES_DB)
 	fi
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+	@failed=""; \
+	for grade in $(GRADES); do \
+		echo "== bench of $$grade"; \
+		signoff run signoff/$$grade.toml --only lock,design,bench --out $(SIGNOFF_OUT)/$$grade || failed="$$failed $$grade"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make bench failed:$$failed"; exit 1; fi
 
+# Sign-off of the sources in CI, as GRADE:CHECKS
+# Coverage and mutants run at 1,125 MHz only. The 1,250 MHz grade simulates the same RTL and
+# bench with another period, so in CI they would repeat the same draw; make signoff runs them
+# at both grades.
+CI_SIGNOFF := eldfell_pce:lock,design,bench,coverage,mutants eldfell_pce_1250:lock,design,bench
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants
+	@failed=""; \
+	for entry in $(CI_SIGNOFF); do \
+		grade=$${entry%%:*}; \
+		echo "== sign-off of $$grade: $${entry#*:}"; \
+		signoff run signoff/$$grade.toml --only $${entry#*:} --out $(SIGNOFF_OUT)/$$grade || failed="$$failed $$grade"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make ci-signoff failed:$$failed"; exit 1; fi
 
-# Continuous integration: the model tests, sign-off of the sources, the flow through global placement
-# and the spare cells, the early constraint check on that database, the floorplan check and the
-# spare check with its self-test
+# Continuous integration: the model tests, sign-off of the sources at both grades, the flow through
+# global placement and the spare cells, the early constraint check of both grades on that database,
+# the floorplan check and the spare check with its self-test
 # Every step runs even after one fails, so that one run shows every failure.
 CI_STEPS := model-test check-selftest ci-signoff ci-flow early check-floorplan check-spares check-spares-selftest
 ci:
@@ -232,13 +276,16 @@ ci:
 	if [ -n "$$failed" ]; then echo "make ci failed:$$failed"; exit 1; fi; \
 	echo "make ci passed"
 
-# Everything from a clean checkout, then the sign-off run and the project's checks
-# SIGNOFF_FLAGS passes more flags to the sign-off run, such as --record.
+# Everything from a clean checkout, then the sign-off run of every grade and the project's checks
+# SIGNOFF_FLAGS passes more flags to each sign-off run, such as --record.
 SIGNOFF_FLAGS ?=
-# The checks run even after the sign-off run fails, so that one run shows every failure.
+# The checks run even after a sign-off run fails, so that one run shows every failure.
 signoff: final views eco
 	@failed=""; \
-	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	for grade in $(GRADES); do \
+		echo "== sign-off of $$grade"; \
+		signoff run signoff/$$grade.toml --out $(SIGNOFF_OUT)/$$grade $(SIGNOFF_FLAGS) || failed="$$failed signoff-$$grade"; \
+	done; \
 	$(MAKE) --no-print-directory check-floorplan CHECK_DB=$(BUILD)/6_final.odb || failed="$$failed check-floorplan"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "make signoff failed:$$failed"; exit 1; fi; \
@@ -246,19 +293,23 @@ signoff: final views eco
 
 # Project's own checks on the final build
 # NETLIST, DB and SPEF name the netlist, database and parasitics to check. NETLIST is set for this target
-# alone, because elsewhere it names the synthesized netlist.
+# alone, because elsewhere it names the synthesized netlist. The broadcast timing check runs with the
+# SDC of each grade; the other checks do not depend on the clock.
 CHECKS_WORK ?= build/checks
 DB ?= $(BUILD)/6_final.odb
 SPEF ?= $(BUILD)/6_final.spef
 own-checks: NETLIST = $(BUILD)/6_final.v
-OWN_CHECKS := scan-shift x-reset-rtl x-reset latency slvt-share broadcast-timing spares
+OWN_CHECKS := scan-shift x-reset-rtl x-reset latency slvt-share broadcast-timing broadcast-timing-1250 spares
 BROADCAST_TIMING = DB=$(DB) SPEF=$(SPEF) openroad -no_init -threads 4 -exit scripts/broadcast_timing.tcl
 own_check_scan-shift = python3 scripts/scan_shift.py $(NETLIST) --work $(CHECKS_WORK)/own/scan_shift
 own_check_x-reset-rtl = python3 scripts/x_reset.py design.json --work $(CHECKS_WORK)/own/x_reset_rtl
 own_check_x-reset = python3 scripts/x_reset.py $(NETLIST) --work $(CHECKS_WORK)/own/x_reset
 own_check_latency = python3 scripts/latency.py $(NETLIST) --work $(CHECKS_WORK)/own/latency
 own_check_slvt-share = python3 scripts/slvt_share.py $(DB) --threads 4
-own_check_broadcast-timing = $(BROADCAST_TIMING)
+own_check_broadcast-timing = FUNC_SDC=constraints/eldfell_pce.func.sdc SHIFT_SDC=constraints/eldfell_pce.shift.sdc \
+	$(BROADCAST_TIMING)
+own_check_broadcast-timing-1250 = FUNC_SDC=constraints/eldfell_pce_1250.func.sdc \
+	SHIFT_SDC=constraints/eldfell_pce_1250.shift.sdc $(BROADCAST_TIMING)
 own_check_spares = DB=$(DB) openroad -no_init -threads 4 -exit scripts/check_spares.tcl
 own-checks:
 	@rm -rf $(CHECKS_WORK)/own && mkdir -p $(CHECKS_WORK)/own
@@ -350,7 +401,7 @@ check-eco-route-selftest: $(ECO_ROUTE_DB)
 	echo "check-eco-route-selftest passed"
 
 clean:
-	rm -rf $(BUILD) build/signoff/eldfell_pce build/signoff/eldfell_pce.early
+	rm -rf $(BUILD) $(foreach grade,$(GRADES),$(SIGNOFF_OUT)/$(grade) $(SIGNOFF_OUT)/$(grade).early)
 
 # Model tests and the bench cases
 model-test:
@@ -361,8 +412,11 @@ cases:
 
 # Power breakdown of a signed-off build, from sign-off's power table and activity in POWER_SIGNOFF and
 # the final netlist and database in BUILD
+# POWER_GRADE picks the grade whose sign-off folder is read, since the workload's activity and power
+# scale with its clock.
 .PHONY: power-report power-estimate
-POWER_SIGNOFF ?= build/signoff/eldfell_pce
+POWER_GRADE ?= eldfell_pce
+POWER_SIGNOFF ?= $(SIGNOFF_OUT)/$(POWER_GRADE)
 POWER_WORK ?= build/power
 POWER_REPORT ?= $(POWER_WORK)/power_report.txt
 power-report:
