@@ -197,7 +197,7 @@ Hand-off views
 ``make views`` builds the views into ``build/flow/views/`` from the final database. ``VIEW_DB`` names another
 database, such as an ECO's, and the SPEF and GDS are taken from beside it (``VIEW_SPEF`` and ``VIEW_GDS`` override
 them). Each mode and corner is written in an OpenROAD session of its own, with only that corner's libraries and that
-mode's constraints loaded.
+mode's constraints loaded, and the SDC of the other speed grade gets one more session for each mode.
 
 .. list-table::
    :header-rows: 1
@@ -224,8 +224,32 @@ mode's constraints loaded.
      - parasitics extracted from the final layout. The kit's extraction rules hold one corner, so this one file
        serves SS and FF.
    * - SDC
+     - ``eldfell_pce.func.sdc``, ``eldfell_pce.shift.sdc``, ``eldfell_pce_1250.func.sdc``,
+       ``eldfell_pce_1250.shift.sdc``
+     - the constraints of each mode and speed grade as the timer read them
+
+The macro is one layout signed off at two speed grades, each against its own constraints. The two sets differ only in
+the functional ``core_clk`` period and in the ``set_max_delay`` bounds on the clock crossings and reset inputs, which
+equal that period in both modes. The LEF, the Liberty models, the netlist, the SPEF and the GDS serve both grades. The
+Liberty models are written with the constraints of the 1,250 MHz grade, against which the flow closes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 36 36
+
+   * - Grade
+     - ``core_clk``
+     - Project SDC and sign-off configuration
+     - Hand-off SDC
+   * - 1,125 MHz
+     - 888.8 ps
+     - ``constraints/eldfell_pce.func.sdc``, ``constraints/eldfell_pce.shift.sdc``, ``signoff/eldfell_pce.toml``
      - ``eldfell_pce.func.sdc``, ``eldfell_pce.shift.sdc``
-     - the constraints of each mode as the timer read them
+   * - 1,250 MHz
+     - 800 ps
+     - ``constraints/eldfell_pce_1250.func.sdc``, ``constraints/eldfell_pce_1250.shift.sdc``,
+       ``signoff/eldfell_pce_1250.toml``
+     - ``eldfell_pce_1250.func.sdc``, ``eldfell_pce_1250.shift.sdc``
 
 The project's SDC takes its port budgets from a helper of the build machine that picks the register nearest the mean
 clock arrival. The hand-off SDC holds the result instead, as a ``-reference_pin`` on each input and output delay, so

@@ -164,27 +164,31 @@ The test command is:
     make ci
 
 It runs the model tests, the self-test of the own checks, `signoff run signoff/eldfell_pce.toml --only
-lock,design,bench,coverage,mutants`, the flow through global placement and the spare stage (failing on an
-unconstrained endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), `signoff
---early` on that database, the floorplan check, and the spare check with its self-test. It took 15 minutes on
-eight threads (`.ci/run` on a clean clone of `655b520`, with an empty home folder, 883 s). Other targets:
+lock,design,bench,coverage,mutants` and `signoff run signoff/eldfell_pce_1250.toml --only lock,design,bench`, the
+flow through global placement and the spare stage (failing on an unconstrained endpoint, a constraint that matches
+nothing, an illegal macro or an unconnected supply), `signoff --early` of both grades on that database, the
+floorplan check, and the spare check with its self-test. Coverage and mutants run at 1,125 MHz only, because the
+1,250 MHz grade simulates the same RTL and bench with another period. Before the 1,250 MHz grade, it took 15
+minutes on eight threads (`.ci/run` on a clean clone of `655b520`, with an empty home folder, 883 s). Other targets:
 
 | Target | Does |
 |---|---|
 | `make model-test` | the model's unit tests |
 | `make cases` | regenerates `tests/cases/` from the model |
+| `make bench` | the lock, design and bench checks of both grades |
+| `make early` | `signoff --early` of both grades on the spare stage's database, into `build/signoff/eldfell_pce.early` and `eldfell_pce_1250.early` |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final` | the flow up to that stage, each saving its database in `build/flow/` (`route` ends with the hold stage and the Vt recovery) |
-| `make views` | the hand-off views in `build/flow/views/` from `VIEW_DB` (the final database by default): GDS, LEF, Liberty for func and shift at SS and FF, netlist, one SPEF for both corners and SDC by mode |
+| `make views` | the hand-off views in `build/flow/views/` from `VIEW_DB` (the final database by default): GDS, LEF, Liberty for func and shift at SS and FF, netlist, one SPEF for both corners and SDC by mode for each grade |
 | `make update-views` | copies the built LEF and Liberty into `views/`, which sign-off compares with each rebuild |
 | `make integration-tables RUN=rNN` | the layout tables of `doc/integration.rst` from the final database |
 | `make eco` | the metal-only ECO scripts of `eco/` on the final database, into `build/flow/eco/` (the release has none; `eco/README.rst`) |
 | `make check-spares`, `make check-spares-selftest` | the spare check on the spare stage's database, and its self-test with six clusters removed |
-| `make trial` | the trial metal-only revision 0x02 of `trial/rev02`: its RTL synthesized, its ECO on the final database, the metal-only proofs (`make trial-proofs`) and its sign-off run, all in `build/trial/rev02` and `build/signoff/eldfell_pce-trial` |
-| `make signoff` | every stage from a clean checkout to GDS, the views, the whole sign-off run, the floorplan check and the own checks |
-| `make own-checks`, `make check-selftest` | the own checks on the final build, and on their small bad and good inputs |
+| `make trial` | the trial metal-only revision 0x02 of `trial/rev02`: its RTL synthesized, its ECO on the final database, the metal-only proofs (`make trial-proofs`) and its sign-off run at both grades, all in `build/trial/rev02`, `build/signoff/eldfell_pce-trial` and `eldfell_pce_1250-trial` |
+| `make signoff` | every stage from a clean checkout to GDS, the views, the whole sign-off run of both grades into `build/signoff/eldfell_pce` and `eldfell_pce_1250`, the floorplan check and the own checks |
+| `make own-checks`, `make check-selftest` | the own checks on the final build (the broadcast timing check once with each grade's SDC), and on their small bad and good inputs |
 | `make check-broadcast-selftest` | the broadcast timing check on the routed database with spoiled constraints |
 | `make picture` | the layout picture of the final database |
-| `make power-report` | the workload power of a signed-off build by class, unit, clock branch and level and hold-buffer sink, and cell leakage at TT and SS, from sign-off's power table (`POWER_SIGNOFF`) and the final netlist and database |
+| `make power-report` | the workload power of a signed-off build by class, unit, clock branch and level and hold-buffer sink, and cell leakage at TT and SS, from sign-off's power table (`POWER_SIGNOFF`, by default the sign-off folder of `POWER_GRADE=eldfell_pce`) and the final netlist and database |
 | `make power-estimate` | the workload power of a flow database (`ESTIMATE_DB`, the tree stage's by default) with an earlier sign-off run's activity, for judging a stage's change before sign-off |
 | `make check-eco-route-selftest` | the ECO route's restart after DRT-1231 on a routed database: three pin names that must resolve and four bad cases that must each stop with their own error |
 
