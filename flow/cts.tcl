@@ -139,6 +139,69 @@ free_scan_enable
 estimate_parasitics -placement
 report_corners "clock tree"
 
+# Join the gates of the early branches higher up their chain
+# The latency balancer delays every gated branch to the latest one. The branches in
+# clock_branch_advance launch into other units, such as the period counter into every
+# step of the drift and coefficient units, so their gate takes the clock from the net up
+# its chain whose arrival comes closest to the advance. Buffers left without a load go.
+set chains {}
+foreach {gate advance} $clock_branch_advance {
+    set inst [$block findInst $gate]
+    if {$inst eq "NULL"} {
+        utl::error FLW 36 "no clock gate $gate"
+    }
+    set clock_pin [$inst findITerm CLK]
+    set arrival [get_property [get_pins $gate/CLK] arrival_max_rise]
+    set target [expr {$arrival - $advance}]
+    set net [$clock_pin getNet]
+    set best $net
+    set best_arrival $arrival
+    while 1 {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            break
+        }
+        set buffer [$driver getInst]
+        lappend chains [$buffer getName]
+        set net [[$buffer findITerm A] getNet]
+        set net_arrival [get_property [get_pins [$buffer getName]/A] arrival_max_rise]
+        if {abs($net_arrival - $target) < abs($best_arrival - $target)} {
+            set best $net
+            set best_arrival $net_arrival
+        }
+        if {$net_arrival < $target} {
+            break
+        }
+    }
+    if {$best ne [$clock_pin getNet]} {
+        $clock_pin disconnect
+        $clock_pin connect $best
+    }
+    puts [format "Clock branch: %s joins %s, %.1f ps earlier (planned %.1f)" $gate [$best getName] \
+        [expr {$arrival - $best_arrival}] $advance]
+}
+set removed 1
+while {$removed} {
+    set removed 0
+    foreach name [lsort -unique $chains] {
+        set buffer [$block findInst $name]
+        if {$buffer eq "NULL"} {
+            continue
+        }
+        set output [[$buffer findITerm Y] getNet]
+        if {[llength [$output getITerms]] == 1 && ![llength [$output getBTerms]]} {
+            puts "Clock branch: $name has no load left and is removed"
+            odb::dbInst_destroy $buffer
+            odb::dbNet_destroy $output
+            set removed 1
+        }
+    }
+}
+read_constraints func
+free_scan_enable
+estimate_parasitics -placement
+report_corners "clock branch advance"
+
 # Repair setup at the slow corner and hold at the fast one
 unset_dont_use [get_lib_cells *_ASAP7_75t_$vt_fast]
 repair_timing -setup -repair_tns 100

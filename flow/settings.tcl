@@ -49,6 +49,11 @@ set clock_cluster_diameter 40
 set clock_leaf_reach 35.0
 set clock_group_span 20.0
 
+# Clock gates that take the clock earlier than the balanced latency, in ps
+# The control branch holds the period counter, which starts the worst paths into the drift
+# and coefficient units at 800 ps.
+set clock_branch_advance {control_gate.gate 30}
+
 # Hold repair on the routed block, in ps
 set hold_repair_margin 10
 set hold_repair_setup_margin 5
@@ -76,6 +81,8 @@ set vt_fast_share_plan 0.20
 set vt_recovery_margin 15.0
 # The block's worst setup slack at SS after the recovery, in ps, unless it was lower before
 set vt_recovery_floor 12.0
+# On the routed block every path under this setup slack at SS gets fast cells, in ps
+set vt_speedup_target 10.0
 # The slow Vt, tried on the routed block for main cells with this much setup slack at SS, in ps
 set vt_slow R
 set vt_slow_slack 80.0

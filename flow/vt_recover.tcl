@@ -144,8 +144,64 @@ proc settle_swaps {swapped_name title} {
 # The hold stage's target at FF, in ps
 set hold_target 6.0
 lassign [retime] setup_before hold_before
-set setup_limit [expr {min($vt_recovery_floor, $setup_before)}]
 set counted_before [list [count_vt $vt_fast] [count_vt $vt_main] [count_vt $vt_slow]]
+
+# Failing paths to the fast Vt
+# The repairs before routing close on estimates, and detailed routing and the hold stage
+# leave some paths under the target. Every main cell on a path under vt_speedup_target gets
+# the fast Vt, round by round, while the fast share stays within its plan. A swapped cell
+# that leaves a hold path under both its own slack and the hold target goes back.
+set speedup {}
+set fast_limit [expr {int($vt_fast_share_plan * [llength [swappable_cells *]])}]
+for {set round 0} {$round < 8} {incr round} {
+    set setup [lindex [retime] 0]
+    if {$setup >= $vt_speedup_target} {
+        break
+    }
+    set names {}
+    foreach path_end [find_timing_paths -path_delay max -slack_max $vt_speedup_target -group_path_count 2000 \
+        -endpoint_path_count 1] {
+        foreach pin [[$path_end path] pins] {
+            set cell [get_cells -quiet -of_objects $pin]
+            if {$cell ne "" && [get_full_name $cell] ne ""} {
+                dict set names [get_full_name $cell] 1
+            }
+        }
+    }
+    set chosen {}
+    foreach item [swappable_cells $vt_main] {
+        lassign $item name master
+        if {[dict exists $names $name] && ![dict exists $speedup $name]} {
+            lappend chosen $item
+        }
+    }
+    if {![llength $chosen] || [count_vt $vt_fast] + [llength $chosen] > $fast_limit} {
+        break
+    }
+    foreach item $chosen {
+        lassign $item name master
+        dict set speedup $name [list $master [lindex [cell_slack $name] 1]]
+    }
+    foreach item $chosen {
+        lassign $item name master
+        replace_cell $name [regsub "_ASAP7_75t_${vt_main}\$" $master "_ASAP7_75t_$vt_fast"]
+    }
+    puts [format "Vt speed-up: round %d, worst setup %.1f ps at SS, %d cells to %s" $round $setup [llength $chosen] $vt_fast]
+}
+retime
+set back 0
+dict for {name item} $speedup {
+    lassign $item master hold_before
+    if {[lindex [cell_slack $name] 1] < min($hold_before, $hold_target + 2.0)} {
+        replace_cell $name $master
+        dict unset speedup $name
+        incr back
+    }
+}
+lassign [retime] setup_sped hold_sped
+puts [format "Vt speed-up: %d cells to %s, %d put back for hold, worst setup %.1f -> %.1f ps at SS, worst hold %.1f ps at FF" \
+    [dict size $speedup] $vt_fast $back $setup_before $setup_sped $hold_sped]
+set setup_limit [expr {min($vt_recovery_floor, $setup_sped)}]
 
 # Fast cells back to the main Vt, one at a time, the cells with the most slack first
 # The repairs before routing spend the fast Vt where placement and global routing estimate
