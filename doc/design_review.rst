@@ -10,7 +10,8 @@ metal-only ECO stage; the ways in which that path could fail are M1 to M6, each 
 it.
 Release 1.2 gives each impairment step of ``pce_drift``, ``pce_phase`` and ``pce_coef`` a clock gate that opens only
 at the adv edge of its period position, to save clock power, and P1 is the way in which that change could alter the
-output.
+output. Release 1.3 signs off the same database at a second speed grade of 1,250 MHz, and its review is given under
+1,250 MHz speed grade below.
 
 A serious finding gives wrong output, loses data or leaves a part that cannot be built. A minor one costs a margin or
 a limit. Bench runs are named by their ``+test=`` argument and model tests by their class and name in
@@ -292,12 +293,80 @@ typical-only SRAM view, so they are estimates.
        ``pos`` 7 gates. The enables come from ``core_clk`` registers through each gate's latch, and ``scan_en``
        opens every gate.
      - ``+test=workload``, ``+test=gaps``, ``+test=matrix``, ``+test=drift_max``, ``+test=core_reset``,
-       ``+test=apb_reset``, ``+test=both_resets`` and ``+test=registers``. A co-simulation of the release 1.1 RTL
-       against the changed RTL in one testbench (Verilator, random power-up values), 20 million core cycles over
-       four seeds, with random data and ``din_valid`` gaps, core and APB resets at random times (some shorter than
-       the minimum), and APB writes of seeds, steps, phase settings, delays, taps and commits. It compares
-       ``dout_valid``, ``dout_data`` and the APB response at every core cycle, and it fails on a copy with the
-       ``rotated`` gate at ``pos`` 1. ``signoff equiv``, ``signoff rtl`` and ``signoff gatesim`` on the release 1.2 build.
+       ``+test=apb_reset``, ``+test=both_resets`` and ``+test=registers``. The co-simulation
+       ``make cosim COSIM_REF=d5ba3a8`` of the release 1.1 RTL against the changed RTL (Verilator, random power-up
+       values), 20 million core cycles over four seeds, with random data and ``din_valid`` gaps, core and APB resets
+       at random times (some shorter than the minimum), and APB writes of seeds, steps, phase settings, delays, taps
+       and commits. It compares every output port at every core cycle, and ``make cosim-selftest`` shows that it
+       fails on a copy with the ``rotated`` gate at ``pos`` 1. ``signoff equiv``, ``signoff rtl`` and
+       ``signoff gatesim`` on the release 1.2 build.
      - bench runs and co-simulation pass, with no output difference. ``signoff equiv`` (6 of 6),
        ``signoff rtl`` (7 of 7) and ``signoff gatesim`` (22 of 22) pass on the release 1.2 candidate r15 and
        on release 1.2 (r17)
+
+1,250 MHz speed grade
+---------------------
+
+Release 1.3 signs off one database twice, with ``signoff/eldfell_pce.toml`` at 1,125 MHz and
+``signoff/eldfell_pce_1250.toml`` at 1,250 MHz (``core_clk`` 800 ps at SS). The grades differ only in the ``core_clk``
+period, the bound on the clock crossings and the throughput, and the flow closes against 800 ps. The timing figures of
+G1 and G2 come from release 1.2's routed database timed at 800 ps. The release 1.3 run that covers G1 and G2 has not
+been made, so both are open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 31 7 25 22 10
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - G1
+     - One database replaces release 1.2 at 1,125 MHz as well. At 800 ps release 1.2's worst path has about -75 ps of
+       slack and the broadcasts about -33 ps, so the layout changes and the 1,125 MHz grade pays for 800 ps. An SLVT
+       cell costs about 13 nW of leakage at TT (1,050 cells took 0.014 mW), so about 2,100 SLVT cells use all of the
+       headroom below release 1.1's leakage, and fewer swaps to RVT give back part of the 1.2 mW that release 1.2
+       saved.
+     - serious
+     - The 1,125 MHz grade moves to the new database, and its timing, power and leakage are measured again there. The
+       product's leakage budget is the SLVT share. Standard-cell power at 1,125 MHz stays at most 27.7 mW.
+     - sign-off of both configurations on one build from a clean checkout, ``make power-report`` at both clocks
+       (``POWER_GRADE``), cell leakage at TT and SS, in the release 1.3 run
+     - open
+   * - G2
+     - The 65 ps by which release 1.2's worst path launches late at 800 ps is the gross gap. Reconvergence credit
+       returns 20 ps, and taking out three delay buffers gains about 55 ps, which leaves about -20 ps. The path's
+       first eight cells are already SLVT, so the last 25 ps must come from its 511 ps of LVT logic.
+     - minor
+     - The clock tree is planned to give about 55 ps, and the rest is left to SLVT and to restructuring of the logic.
+     - timing at 800 ps after placement and after routing, with the path before and after in the run record of the
+       release 1.3 run
+     - open
+   * - G3
+     - Sign-off runs the bench with ``+period_ns`` from the first clock of the design file. With one design file for
+       both grades (0.8888 ns), the 1,250 MHz run prints 2.2502 GS/s against its minimum of 2.5, and a shared file at
+       0.8 ns would break the target of the 1,125 MHz grade instead.
+     - minor
+     - The 1,250 MHz configuration has a design file of its own, ``design_1250.json``, at 0.8 ns.
+     - bench and goals of ``signoff/eldfell_pce_1250.toml`` (2.5 GS/s, latency 13 cycles)
+     - passes, ``signoff run signoff/eldfell_pce_1250.toml --only design,bench`` 15 of 15, 2.5 GS/s, latency 13
+   * - G4
+     - The shift SDC of the 1,125 MHz grade bounds both crossings at 888.8 ps, above the 0.8 ns of the 1,250 MHz
+       grade, so the ``sdc`` check of that grade fails if the shift SDC is shared.
+     - minor
+     - Every SDC of the 1,250 MHz grade, the shift SDC included, bounds the crossings at 800 ps.
+     - ``signoff sdc`` and ``signoff constrained`` of both configurations
+     - passes in the early sign-off of the 1,250 MHz configuration on a placed database (``placement``,
+       ``constrained``, ``sdc`` and ``exceptions``, ``max_delays_ns`` 0.8)
+   * - G5
+     - A change for 800 ps that is meant to keep the cycle behaviour, such as restructured logic in the drift or
+       coefficient unit (G2), alters an output in a state or input sequence that the bench runs do not reach.
+     - serious
+     - ``make cosim`` runs the current RTL and an earlier commit's side by side (release 1.2's ``1108493`` by
+       default) from random power-up states, with random gaps, resets and APB traffic, and compares every output
+       port at every core cycle. ``make cosim-short`` runs one short seed of it in ``make ci``.
+     - ``make cosim``, and ``make cosim-selftest``, which must fail on the copy with the ``rotated`` gate at ``pos`` 1
+       (P1)
+     - passes on the RTL unchanged since ``1108493``, and the self-test finds the fault

@@ -6,11 +6,13 @@ intersatellite modems between the pattern source and the DAC serializers, and th
 for each link direction. Every core cycle the block accepts two dual-polarization samples, rotates their
 polarization by a slowly drifting Jones matrix that also carries laser phase noise, delays one polarization against
 the other by a programmed whole and fractional number of samples, and sends two samples on. At 1,125 MHz this is
-2.25 GS/s for each polarization.
+2.25 GS/s for each polarization, and at 1,250 MHz 2.5 GS/s.
 
-The block is hardened as one flat ASAP7 macro whose top module is ``eldfell_pce``. Its target is 1,125 MHz at the SS
-corner (0.63 V, 100 C), with hold also met at FF. Its ports and registers are given in *eldfell-pce ports and
-registers*, and what the chip team must know to instantiate it is in *eldfell-pce integration notes*.
+The block is hardened as one flat ASAP7 macro whose top module is ``eldfell_pce``. One database is signed off at two
+speed grades, 1,125 MHz and 1,250 MHz at the SS corner (0.63 V, 100 C), with hold also met at FF. The grades differ
+only in the ``core_clk`` period, the bound on the clock crossings and the throughput. The ports and registers are
+given in *eldfell-pce ports and registers*, and what the chip team must know to instantiate it is in *eldfell-pce
+integration notes*.
 
 The RTL is frozen at commit ``a975f9b``, together with the outline given under *Floorplan*. A later change of the RTL
 needs a reason from a report, a review or a failing test.
@@ -732,7 +734,7 @@ Modes and scan
      - Functional mode ``func``
      - Scan shift mode ``shift``
    * - ``core_clk``
-     - 888.8 ps (1,125 MHz)
+     - 888.8 ps (1,125 MHz) or 800 ps (1,250 MHz)
      - 10 ns
    * - ``apb_clk``
      - 10 ns, asynchronous to ``core_clk``
@@ -758,21 +760,46 @@ and is timed by the func mode.
 Clocks and timing budget
 ------------------------
 
-``core_clk`` runs at 888.8 ps in func mode with 27 ps of setup uncertainty and 10 ps of hold uncertainty. ``apb_clk``
-runs at 10 ns with the same uncertainty and is asynchronous to ``core_clk``. Setup is met at SS (0.63 V, 100 C) with
-maximum RC and hold at SS and at FF with minimum RC, in every mode, with 5% OCV early and late on cells and nets. The
-SRAM has a typical view only, so its instances carry a 10% derate and every figure that rests on them is an
-estimate. LVT is the main flavour. Timing repair may also use SLVT, which is held to at most 25% of cells (the
-clock tree run r03 used 3 SLVT cells). On the routed block, cells whose paths keep enough setup slack move to a
-slower flavour to lower leakage: SLVT back to LVT, and LVT to RVT (``flow/vt_recover.tcl``); clock-tree cells keep
-their flavour.
+``core_clk`` runs in func mode at 888.8 ps in the 1,125 MHz grade and at 800 ps in the 1,250 MHz grade, with 27 ps
+of setup uncertainty and 10 ps of hold uncertainty in both. ``apb_clk`` runs at 10 ns with the same uncertainty and
+is asynchronous to ``core_clk``. Setup is met at SS (0.63 V, 100 C) with maximum RC and hold at SS and at FF with
+minimum RC, in every mode, with 5% OCV early and late on cells and nets. The SRAM has a typical view only, so its
+instances carry a 10% derate and every figure that rests on them is an estimate.
+
+.. list-table:: Speed grades
+   :header-rows: 1
+   :widths: 14 12 42 32
+
+   * - Grade
+     - ``core_clk``
+     - Constraints
+     - Sign-off configuration and design file
+   * - 1,125 MHz
+     - 888.8 ps
+     - ``constraints/eldfell_pce.func.sdc``, ``constraints/eldfell_pce.shift.sdc``
+     - ``signoff/eldfell_pce.toml``, ``design.json``
+   * - 1,250 MHz
+     - 800 ps
+     - ``constraints/eldfell_pce_1250.func.sdc``, ``constraints/eldfell_pce_1250.shift.sdc``
+     - ``signoff/eldfell_pce_1250.toml``, ``design_1250.json``
+
+Every stage of the flow, synthesis included, closes against the 1,250 MHz constraints (``flow_constraints`` in
+``flow/settings.tcl``, and an ABC period of 800 ps), and the same database is then signed off at both grades.
+
+LVT is the main flavour. Timing repair may also use SLVT, which is held to at most 25% of cells by the product's
+leakage budget (the clock tree run r03 used 3 SLVT cells). On the routed block the Vt stage
+(``flow/vt_recover.tcl``) first gives SLVT, round by round, to every LVT cell on a path with less than 10 ps of setup
+slack at SS (``vt_speedup_target``), as long as SLVT stays within its planned share of 20%, and puts back any cell
+that leaves a hold path short. It then moves cells whose paths keep enough setup slack to a slower flavour to lower
+leakage, SLVT back to LVT with 15 ps of margin and LVT to RVT with 80 ps. Clock-tree cells keep their flavour.
 
 Budget
 ~~~~~~
 
 Three kinds of path set the budget. The OCV row is 5% of the launch clock, data and capture clock path that the two
 ends do not share, about 1.1 ns for a flop-to-flop path across the block, 0.9 ns to a clock gate that sits near the
-root of its branch, and 0.8 ns from an SRAM whose read time is derated on its own. A clock gate's clock arrives
+root of its branch, and 0.8 ns from an SRAM whose read time is derated on its own. At 800 ps the data part is
+shorter by the difference of the periods, so OCV is about 5 ps less in each column. A clock gate's clock arrives
 about 100 ps before the clocks of the flops it feeds, and the OR with the reset copy costs about 30 ps more.
 
 .. list-table:: Timing budget at SS, ps
@@ -783,18 +810,26 @@ about 100 ps before the clocks of the flops it feeds, and the OR with the reset 
      - Flop to flop
      - Flop to clock-gate enable
      - SRAM to flop
-   * - Period
+   * - Period, 1,125 MHz grade
      - 888.8
      - 888.8
      - 888.8
+   * - Period, 1,250 MHz grade
+     - 800
+     - 800
+     - 800
    * - Setup uncertainty
      - 27
      - 27
      - 27
-   * - OCV, 5% early and late
+   * - OCV, 5% early and late, at 888.8 ps
      - 55
      - 45
      - 40
+   * - OCV, 5% early and late, at 800 ps
+     - 50
+     - 40
+     - 35
    * - Clock to Q (SDFHx1 LVT, loaded), or SRAM read (218 plus 10%)
      - 90
      - 90
@@ -807,17 +842,21 @@ about 100 ps before the clocks of the flops it feeds, and the OR with the reset 
      -
      - 130
      -
-   * - Left for logic and wire
+   * - Left for logic and wire at 888.8 ps
      - 687
      - 547
      - 552
+   * - Left for logic and wire at 800 ps
+     - 603
+     - 463
+     - 468
 
 Two broadcasts reach across the block, and each gets one full cycle with no multicycle or false-path exception.
-``adv`` goes from its replica to every clock-gate enable in its region, within the 547 ps column. The active matrix
-and the FIR taps go from their registers to the first register of every multiplier, within the 687 ps column. The
-matrix register sits in the band between the two lanes, so its farthest load is about half a lane height up or down
-and the width of the west half across. The SRAM read data leave the top of each macro in the MX orientation and
-reach the sample window at the mouth of the pin channel, within the 552 ps column.
+``adv`` goes from its replica to every clock-gate enable in its region, within the flop-to-clock-gate column. The
+active matrix and the FIR taps go from their registers to the first register of every multiplier, within the
+flop-to-flop column. The matrix register sits in the band between the two lanes, so its farthest load is about half
+a lane height up or down and the width of the west half across. The SRAM read data leave the top of each macro in
+the MX orientation and reach the sample window at the mouth of the pin channel, within the SRAM-to-flop column.
 
 .. list-table:: Port budgets, counted from the mean clock arrival at the port registers
    :header-rows: 1
@@ -828,10 +867,12 @@ reach the sample window at the mouth of the pin channel, within the 552 ps colum
      - Inside the block
    * - ``din_valid``, ``din_data``
      - 0 to 355 ps
-     - 888.8 - 355 - 27 - 30 leaves about 475 ps from the pin to the input register, less OCV
+     - 888.8 - 355 - 27 - 30 leaves about 475 ps from the pin to the input register, and 800 - 355 - 27 - 30
+       about 390 ps, less OCV
    * - ``dout_valid``, ``dout_data``
      - 0 to 400 ps
-     - 888.8 - 400 - 27 - 90 leaves about 370 ps from the output register to the pin, less OCV
+     - 888.8 - 400 - 27 - 90 leaves about 370 ps from the output register to the pin, and 800 - 400 - 27 - 90
+       about 285 ps, less OCV
    * - ``apb_p*``
      - 0 to 5 ns
      - about 4.9 ns each way on ``apb_clk``
@@ -843,7 +884,8 @@ Clock domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Every crossing has one of the schemes below. Each crossing path, and each path from a reset input, is bounded to one
-``core_clk`` period (0.8888 ns) by a maximum delay with no hold check.
+``core_clk`` period of the grade (0.8888 ns at 1,125 MHz, 0.8 ns at 1,250 MHz) by a maximum delay with no hold check.
+The bound is the same in both modes, so the shift SDC of each grade carries its own grade's period.
 
 .. list-table::
    :header-rows: 1
@@ -1051,6 +1093,19 @@ clock buffer of its own, driven from the same net as the nearest leaf buffer of 
 open row at the foot of the SRAM's pin channel, a few um from its clock pins. The port registers are on ungated
 branches.
 
+The tree builder balances the gated branches with delay buffers ahead of each gate. Skew is used on purpose in one
+place. The gate of the control branch (``control_gate``, 49 registers, among them the period counter ``pair_count``)
+joins its chain of delay buffers one or two buffers higher, at the net whose arrival comes closest to 30 ps earlier
+(``clock_branch_advance`` in ``flow/settings.tcl``, applied by ``flow/cts.tcl``), and buffers left without a load
+are removed. In the pilot the gate took the net 20.5 ps earlier and one delay buffer was removed.
+
+The reason is the 1,250 MHz grade. Timed at 800 ps, release 1.2's routed database has its worst paths in the drift and
+coefficient units, and they start at ``pair_count``. The counter is clocked 307 ps after the edge and the capturing
+registers at 241.5 ps. Reconvergence credit returns 19.9 ps of the 65.5 ps between them, and the worst path has a
+slack of -74.7 ps. The control branch's own registers capture with +9.4 ps in that database, so an advance of 20 to 30
+ps costs them little. The period counter's paths into other branches lose as much hold margin, and the hold repair
+covers it.
+
 Spare cells and the revision field
 ----------------------------------
 
@@ -1088,11 +1143,12 @@ none, applies commits and resets as the events say, and compares every output pa
 workload run prints ``FIGURE gsps_per_pol`` and ``FIGURE latency_cycles``. *eldfell-pce design review* names the
 run or test that covers each hazard of the design.
 
-Sign-off is the installed ``signoff`` command, configured in ``signoff/eldfell_pce.toml``. The project's own checks
-cover the rest: the floorplan check (``make check-floorplan``) on the placed and the routed database, a scan shift
-simulation through every chain, a short four-state simulation in which no control output is unknown after reset,
-the SLVT share and the latency on the final netlist, the broadcast timing and the spare cells (*eldfell-pce own
-checks*). The block is one flat level with no hardened levels below it, so timing across a hierarchy does not apply.
+Sign-off is the installed ``signoff`` command, with one configuration for each speed grade (see Clocks and timing
+budget), both run on the same database. The project's own checks cover the rest: the floorplan check
+(``make check-floorplan``) on the placed and the routed database, a scan shift simulation through every chain, a short
+four-state simulation in which no control output is unknown after reset, the SLVT share and the latency on the final
+netlist, the broadcast timing and the spare cells (*eldfell-pce own checks*). The block is one flat level with no
+hardened levels below it, so timing across a hierarchy does not apply.
 
 .. list-table:: Results of run r17 (release 1.2)
    :header-rows: 1
