@@ -162,9 +162,9 @@ for {set round 0} {$round < 8} {incr round} {
     foreach path_end [find_timing_paths -path_delay max -slack_max $vt_speedup_target -group_path_count 2000 \
         -endpoint_path_count 1] {
         foreach pin [[$path_end path] pins] {
-            set cell [get_cells -quiet -of_objects $pin]
-            if {$cell ne "" && [get_full_name $cell] ne ""} {
-                dict set names [get_full_name $cell] 1
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm ne "" && $iterm ne "NULL"} {
+                dict set names [[$iterm getInst] getName] 1
             }
         }
     }
