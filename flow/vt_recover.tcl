@@ -102,18 +102,29 @@ proc settle_swaps {swapped_name title} {
             }
         }
         # A path that misses through no swapped cell is slowed by the input pins of swapped
-        # cells that load its nets: those go back.
+        # cells that load its nets, or by swapped flops on the clock leaves of its two
+        # registers, which move the clock's arrival: those go back.
         if {![llength $failing] && $setup < $setup_limit} {
             foreach path_end [find_timing_paths -path_delay max -slack_max $setup_limit -group_path_count 200 -endpoint_path_count 1] {
                 foreach pin [[$path_end path] pins] {
-                    set net [get_nets -quiet -of_objects $pin]
-                    if {$net eq ""} {
+                    set iterm [sta::sta_to_db_pin $pin]
+                    if {$iterm eq "" || $iterm eq "NULL"} {
                         continue
                     }
-                    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
-                        set name [[sta::sta_to_db_inst [get_cells -of_objects $load]] getName]
-                        if {[dict exists $swapped $name] && $name ni $failing} {
-                            lappend failing $name
+                    set nets [list [$iterm getNet]]
+                    set clock_pin [[$iterm getInst] findITerm CLK]
+                    if {$clock_pin ne "NULL"} {
+                        lappend nets [$clock_pin getNet]
+                    }
+                    foreach net $nets {
+                        if {$net eq "NULL"} {
+                            continue
+                        }
+                        foreach load [$net getITerms] {
+                            set name [[$load getInst] getName]
+                            if {[$load isInputSignal] && [dict exists $swapped $name] && $name ni $failing} {
+                                lappend failing $name
+                            }
                         }
                     }
                 }

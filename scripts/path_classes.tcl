@@ -257,6 +257,86 @@ foreach line $worst_paths {
     say $report "  $line"
 }
 
+# Sort the registers by clock branch
+# A branch is the clock gate above a register's clock pin, or the clock's root net for an
+# ungated register. Its launch slack is the worst at its registers' outputs and its
+# capture slack the worst at their data inputs, so a branch whose launch is much worse
+# than its capture would gain from an earlier clock.
+proc clock_branch {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return [$net getName]
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return [$inst getName]
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return [$inst getName]
+        }
+        set net [$input getNet]
+    }
+    return ""
+}
+set branches [dict create]
+foreach inst [$block getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set cell [get_cells -quiet [$inst getName]]
+    if {$cell eq ""} {
+        continue
+    }
+    set launch 1e9
+    set capture 1e9
+    foreach pin [get_pins -of_objects $cell] {
+        set slack [get_property $pin slack_max]
+        if {![string is double -strict $slack]} {
+            continue
+        }
+        if {[get_property $pin direction] eq "output"} {
+            set launch [expr {min($launch, $slack)}]
+        } elseif {[get_name $pin] eq "D"} {
+            set capture [expr {min($capture, $slack)}]
+        }
+    }
+    set arrival [get_property [get_pins -of_objects $cell -filter "name == CLK"] arrival_max_rise]
+    set branch [clock_branch $clock_pin]
+    if {![dict exists $branches $branch]} {
+        dict set branches $branch [dict create registers 0 latency 0.0 launch 1e9 capture 1e9]
+    }
+    set entry [dict get $branches $branch]
+    dict incr entry registers
+    dict set entry latency [expr {[dict get $entry latency] + $arrival}]
+    dict set entry launch [expr {min([dict get $entry launch], $launch)}]
+    dict set entry capture [expr {min([dict get $entry capture], $capture)}]
+    dict set branches $branch $entry
+}
+say $report ""
+say $report "Clock branches of core_clk, worst launch first"
+set branch_layout "%-40s %9s %9s %9s %9s"
+say $report [format $branch_layout branch registers latency launch capture]
+set rows {}
+dict for {branch entry} $branches {
+    if {[string match *apb* $branch] || [string match regfile.* $branch]} {
+        continue
+    }
+    lappend rows [list $branch [dict get $entry registers] [expr {[dict get $entry latency] / [dict get $entry registers]}] \
+        [dict get $entry launch] [dict get $entry capture]]
+}
+foreach row [lsort -real -index 3 $rows] {
+    lassign $row branch registers latency launch capture
+    set columns [list $branch $registers [format %.1f $latency]]
+    foreach slack [list $launch $capture] {
+        lappend columns [expr {$slack > 1e8 ? "-" : [format %.1f $slack]}]
+    }
+    say $report [format $branch_layout {*}$columns]
+}
+
 # Add the worst path of the block in full
 set worst_class [lindex $order 0 0]
 sta::redirect_string_begin
