@@ -788,10 +788,10 @@ Every stage of the flow, synthesis included, closes against the 1,250 MHz constr
 
 LVT is the main flavour. Timing repair may also use SLVT, which is held to at most 25% of cells by the product's
 leakage budget (the clock tree run r03 used 3 SLVT cells). On the routed block the Vt stage
-(``flow/vt_recover.tcl``) first gives SLVT, round by round, to every LVT cell on a path with less than 10 ps of setup
-slack at SS (``vt_speedup_target``), as long as SLVT stays within its planned share of 20%, and puts back any cell
-that leaves a hold path short. It then moves cells whose paths keep enough setup slack to a slower flavour to lower
-leakage, SLVT back to LVT with 15 ps of margin and LVT to RVT with 80 ps. Clock-tree cells keep their flavour.
+(``flow/vt_recover.tcl``) first moves cells whose paths keep enough setup slack to a slower flavour to lower leakage,
+SLVT back to LVT with 15 ps of margin and LVT to RVT with 80 ps. It then gives SLVT, round by round, to every LVT or
+RVT cell on a path with less than 10 ps of setup slack at SS (``vt_speedup_target``), as long as SLVT stays within
+its planned share of 20%, and puts back any cell that leaves a hold path short. Clock-tree cells keep their flavour.
 
 Budget
 ~~~~~~
