@@ -52,7 +52,7 @@ set clock_group_span 20.0
 # Clock gates that take the clock earlier than the balanced latency, in ps
 # The control branch holds the period counter, which starts the worst paths into the drift
 # and coefficient units at 800 ps.
-set clock_branch_advance {control_gate.gate 30}
+set clock_branch_advance {control_gate.gate 45}
 
 # Hold repair on the routed block, in ps
 set hold_repair_margin 10
