@@ -1094,17 +1094,18 @@ open row at the foot of the SRAM's pin channel, a few um from its clock pins. Th
 branches.
 
 The tree builder balances the gated branches with delay buffers ahead of each gate. Skew is used on purpose in one
-place. The gate of the control branch (``control_gate``, 49 registers, among them the period counter ``pair_count``)
-joins its chain of delay buffers one or two buffers higher, at the net whose arrival comes closest to 30 ps earlier
+place. The gate of the control branch (``control_gate``, 49 registers: the period counter ``pair_count`` and
+``lower_ones``) joins its chain of delay buffers higher up, at the net whose arrival comes closest to 45 ps earlier
 (``clock_branch_advance`` in ``flow/settings.tcl``, applied by ``flow/cts.tcl``), and buffers left without a load
-are removed. In the pilot the gate took the net 20.5 ps earlier and one delay buffer was removed.
+are removed.
 
-The reason is the 1,250 MHz grade. Timed at 800 ps, release 1.2's routed database has its worst paths in the drift and
-coefficient units, and they start at ``pair_count``. The counter is clocked 307 ps after the edge and the capturing
-registers at 241.5 ps. Reconvergence credit returns 19.9 ps of the 65.5 ps between them, and the worst path has a
-slack of -74.7 ps. The control branch's own registers capture with +9.4 ps in that database, so an advance of 20 to 30
-ps costs them little. The period counter's paths into other branches lose as much hold margin, and the hold repair
-covers it.
+The reason is the 1,250 MHz grade. The period counter feeds the step selection of the drift and coefficient units,
+and the balanced tree clocks it late. Timed at 800 ps, release 1.2's routed database has its worst paths there, from
+``pair_count`` clocked at 307 ps to registers clocked at 241.5 ps, with 19.9 ps of reconvergence credit and -74.7 ps
+of slack. With an advance of 20.5 ps (run r19) the same class still ended at +0.9 ps, while every path into the
+control branch from another branch kept 57.6 ps and its worst capture (+18.9 ps) came from the counter itself, which
+an advance does not change. The counter's paths into other branches lose as much hold margin, which the hold repair
+covers.
 
 Spare cells and the revision field
 ----------------------------------
