@@ -22,7 +22,7 @@ Clocks and port budgets
      - shift
      - Note
    * - ``core_clk``
-     - 888.8 ps (1,125 MHz)
+     - 888.8 ps (1,125 MHz grade) or 800 ps (1,250 MHz grade)
      - 10 ns
      - Shared with the pattern source and the serializer. Setup uncertainty 27 ps, hold 10 ps.
    * - ``apb_clk``
