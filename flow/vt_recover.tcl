@@ -81,9 +81,36 @@ proc count_vt {vt} {
     return $count
 }
 
+# Cells that drive a pin over its slew or capacitance limit
+# A slow cell drives less current, and in r20 two RVT AOI21 cells left their loads at 325 ps
+# of slew at SS against the kit's 320 ps.
+proc limit_drivers {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set text [sta::redirect_string_end]
+    set drivers {}
+    foreach line [split $text "\n"] {
+        if {![regexp {^(\S+)\s+-?[\d.]+\s+-?[\d.]+\s+-?[\d.]+ \(VIOLATED\)} $line -> name]} {
+            continue
+        }
+        set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
+        if {$net eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects $net -filter "direction == output"] {
+            set iterm [sta::sta_to_db_pin $driver]
+            if {$iterm ne "" && $iterm ne "NULL"} {
+                lappend drivers [[$iterm getInst] getName]
+            }
+        }
+    }
+    return $drivers
+}
+
 # Put swapped cells back until every path through them keeps its margins
 # A swapped cell goes back when a path through it has less setup slack than the margin, or
-# less hold slack than both its own before the swap and the hold target with 2 ps to spare.
+# less hold slack than both its own before the swap and the hold target with 2 ps to spare,
+# or when it drives a pin over its slew or capacitance limit.
 # Where several swapped cells share a failing path, all of them go back. A swap also changes
 # the load that the cell's inputs put on the nets that feed it, so a path through no swapped
 # cell can lose a little: the block keeps the floor (vt_recovery_floor) in place of the margin.
@@ -101,6 +128,11 @@ proc settle_swaps {swapped_name title} {
             lassign $item original hold_before
             lassign [cell_slack $name] cell_setup cell_hold
             if {$cell_setup < $vt_recovery_margin || $cell_hold < min($hold_before, $hold_target + 2.0)} {
+                lappend failing $name
+            }
+        }
+        foreach name [limit_drivers] {
+            if {[dict exists $swapped $name] && $name ni $failing} {
                 lappend failing $name
             }
         }
