@@ -308,3 +308,47 @@ that decided something is beside this table.
      - 56,418
      - 7,381
      - ``r18_head_rebuild.rst``
+   * - r17p
+     - r17's final database timed at 800 ps (``make path-classes``)
+     - report only, no stage run
+     - -74.7 (800 ps, 750 failing endpoints)
+     - not read
+     - not read
+     - 0
+     - 0 beyond the stock classes
+     - 56,418
+     - 7,381
+     - ``r17p_timing_800.rst``
+   * - r19a
+     - release 1.2, the flow closed against 800 ps (``501a050``)
+     - global-route stage
+     - -36.3 (flow, SS, global-route estimates)
+     - not read
+     - not read
+     - 0
+     - not run
+     - not read
+     - not read
+     - ``r19_pilot_800.rst``
+   * - r19
+     - release 1.2, control branch advanced 20.5 ps, Vt speed-up (``cfe99f4`` with an advance of 30)
+     - final stage and views, sign-off of both grades: only ``rebuilt`` and ``record`` failed
+     - +0.9 at 800 ps, +89.7 at 888.8 ps (sign-off, SS)
+     - 0
+     - +8.1 (sign-off, FF; +5.9 before the hold stage)
+     - 0
+     - 0 beyond the stock classes
+     - 57,756
+     - 7,497
+     - ``r19_pilot_800.rst``
+   * - r20
+     - release 1.2's RTL, release 1.3's flow (``61233a4``, then ``40e4b5e`` from the Vt stage on)
+     - clean checkout to GDS, views and sign-off of both grades; see the record for the verdicts
+     - +10.1 at 800 ps, +98.9 at 888.8 ps (sign-off, SS)
+     - 0
+     - +9.6 (sign-off, FF, both grades; +4.9 before the hold stage)
+     - 0
+     - 0 beyond the stock classes
+     - 57,780
+     - 7,493
+     - ``r20_release.rst``

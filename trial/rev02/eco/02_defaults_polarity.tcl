@@ -1,8 +1,9 @@
 # Trial change: STATUS bit 1 reads DEFAULTS inverted
 # A spare inverter goes between the last stage of the DEFAULTS synchronizer and the read
 # logic that its output feeds. The scan chain keeps the flop's own output: a load on a scan
-# flop's SI pin stays where it is, and the change stops if the output reaches the chain
-# through another cell.
+# flop's SI pin stays where it is, and so does a buffer that feeds only SI pins (the hold
+# stage put one there in r20). The change stops if the output reaches the chain through any
+# other cell.
 set flop [eco_inst {regfile.defaults_synchronizer.data_out$_DFF_P_}]
 set output [[$flop findITerm QN] getNet]
 set loads {}
@@ -12,14 +13,27 @@ foreach iterm [$output getITerms] {
     if {$inst eq $flop || ($pin eq "SI" && [string match SDF* [[$inst getMaster] getName]])} {
         continue
     }
+    set scan_loads 0
+    set other_loads 0
     foreach other [$inst getITerms] {
         if {[$other isOutputSignal] && [$other getNet] ne "NULL"} {
             foreach next [[$other getNet] getITerms] {
+                if {[$next isOutputSignal]} {
+                    continue
+                }
                 if {[[$next getMTerm] getName] eq "SI"} {
-                    utl::error FLW 98 "ECO: [$inst getName] carries the DEFAULTS synchronizer to a scan input"
+                    incr scan_loads
+                } else {
+                    incr other_loads
                 }
             }
         }
+    }
+    if {$scan_loads && !$other_loads && [string match BUF* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {$scan_loads} {
+        utl::error FLW 98 "ECO: [$inst getName] carries the DEFAULTS synchronizer to a scan input"
     }
     lappend loads $inst $pin
 }
