@@ -334,16 +334,21 @@ been made, so both are open.
        product's leakage budget is the SLVT share. Standard-cell power at 1,125 MHz stays at most 27.7 mW.
      - sign-off of both configurations on one build from a clean checkout, ``make power-report`` at both clocks
        (``POWER_GRADE``), cell leakage at TT and SS, in the release 1.3 run
-     - open
+     - r20: both configurations on one build; at 1,125 MHz standard cells 26.1 mW and setup +98.9 ps, cell leakage
+       0.053 mW at TT and 0.464 mW at SS with 1,218 SLVT cells (2.11%); verdicts in ``runs/r20_release.rst``
    * - G2
      - The 65 ps by which release 1.2's worst path launches late at 800 ps is the gross gap. Reconvergence credit
        returns 20 ps, and taking out three delay buffers gains about 55 ps, which leaves about -20 ps. The path's
        first eight cells are already SLVT, so the last 25 ps must come from its 511 ps of LVT logic.
      - minor
      - The clock tree is planned to give about 55 ps, and the rest is left to SLVT and to restructuring of the logic.
+       The control branch's gate joins its chain about 44 ps higher, and the flow's repairs at 800 ps and the Vt
+       stage's speed-up give the rest; no restructuring was needed.
      - timing at 800 ps after placement and after routing, with the path before and after in the run record of the
        release 1.3 run
-     - open
+     - passes: the drift class from ``pair_count`` is -74.7 ps in r17p, +0.9 ps in r19 (advance 20.5 ps) and
+       +10.1 ps in r20 (43.9 ps), the block's worst (``runs/r17p_timing_800.rst``, ``r19_pilot_800.rst``,
+       ``r20_release.rst``)
    * - G3
      - Sign-off runs the bench with ``+period_ns`` from the first clock of the design file. With one design file for
        both grades (0.8888 ns), the 1,250 MHz run prints 2.2502 GS/s against its minimum of 2.5, and a shared file at

@@ -154,6 +154,10 @@ later RTL change needs a reason from a report, a review or a failing test.
 
 ## Targets and measured results
 
+The table gives every target of the block as release 1.2 met it in r17. Release 1.3 changes the timing, power, IR,
+SLVT, spare and cell figures, which stand in the tables by grade above; r20's figures for the rest equal r17's or are
+recorded in `runs/signoff.csv` and `runs/r20_release.rst`.
+
 | Target | Specification | Measured in r17 | Source |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS in both modes at every corner | `make signoff` from a clean checkout: SIGNOFF PASS, 30 checks passed, 4 not applicable (lock, which has nothing to compare in a clone outside the project's folder, antenna, levels, record, which `--record` wrote); `--release` 31 passed, nothing open | `make signoff` |
@@ -226,8 +230,9 @@ lock,design,bench,coverage,mutants` and `signoff run signoff/eldfell_pce_1250.to
 flow through global placement and the spare stage (failing on an unconstrained endpoint, a constraint that matches
 nothing, an illegal macro or an unconnected supply), `signoff --early` of both grades on that database, the
 floorplan check, and the spare check with its self-test. Coverage and mutants run at 1,125 MHz only, because the
-1,250 MHz grade simulates the same RTL and bench with another period. Before the 1,250 MHz grade, it took 15
-minutes on eight threads (`.ci/run` on a clean clone of `655b520`, with an empty home folder, 883 s). Other targets:
+1,250 MHz grade simulates the same RTL and bench with another period. It also runs a short co-simulation against
+release 1.2's RTL (`make cosim-short`, 200,000 cycles). It took 15 minutes on eight threads (`.ci/run` on a clean
+clone of `51416f0`, with an empty home folder, 912 s). Other targets:
 
 | Target | Does |
 |---|---|
@@ -248,6 +253,8 @@ minutes on eight threads (`.ci/run` on a clean clone of `655b520`, with an empty
 | `make picture` | the layout picture of the final database |
 | `make power-report` | the workload power of a signed-off build by class, unit, clock branch and level and hold-buffer sink, and cell leakage at TT and SS, from sign-off's power table (`POWER_SIGNOFF`, by default the sign-off folder of `POWER_GRADE=eldfell_pce`) and the final netlist and database |
 | `make power-estimate` | the workload power of a flow database (`ESTIMATE_DB`, the tree stage's by default) with an earlier sign-off run's activity, for judging a stage's change before sign-off |
+| `make path-classes` | setup slack by path class, the broadcasts from their sources and each clock branch's launch and capture slack, on `PATH_DB` with `PATH_SPEF` (placement estimates without one) against `PATH_SDC` (the 1,250 MHz func SDC by default) |
+| `make cosim`, `make cosim-selftest` | the RTL co-simulated against `COSIM_REF` (release 1.2's `1108493` by default) at every port and core cycle, 20 million cycles over four seeds, and its self-test on the copy with the `rotated` gate at position 1 |
 | `make check-eco-route-selftest` | the ECO route's restart after DRT-1231 on a routed database: three pin names that must resolve and four bad cases that must each stop with their own error |
 
 `build/` is not committed. A stage reruns when the content of its inputs changes; the stamps name the inputs by
@@ -256,12 +263,28 @@ checkout on eight threads, `make signoff` took 79 minutes: 66 minutes of flow up
 detailed routing, about 17 GB) and 13 minutes for the sign-off run, the floorplan check and the own checks. The
 `--release` run took 10 minutes on eight threads, and `make trial` 32 minutes on six threads (r17t), each beside the
 other. In r18 the same `make signoff` took 106 minutes with nothing beside it, since each core ran slower that day
-(the first pass of detailed routing took 11 minutes against 9), and `make trial` again 32 minutes.
+(the first pass of detailed routing took 11 minutes against 9), and `make trial` again 32 minutes. In r20 the flow
+to the views took about 95 minutes beside other runs (40 in detailed routing), and each grade's sign-off about 12.
 
 The block is one flat level with no hardened block below it, so flat timing across a hierarchy does not apply to it.
 
 ## Open items
 
+- r20's build ran `61233a4` up to the hold stage and `40e4b5e` from the Vt stage on, in one clone; a single clean
+  pass of the release commit from synthesis to sign-off has not been run yet. Its flow inputs equal r20's, so at
+  eight threads it should repeat r20.
+- The 1,250 MHz grade costs leakage: 1,218 SLVT cells against 164, and cell leakage 0.053 mW at TT and 0.464 mW at
+  SS against 0.033 and 0.322 mW in release 1.2, within the SLVT share (2.11% of 25%).
+- The worst paths at 800 ps still launch from the period counter late against their capture (launch minus capture
+  38 to 57 ps in r19 and r20). The advance of the control branch is one buffer step of about 22 ps; a finer step
+  would need a delay cell of its own.
+- The stages before routing time with both corners loaded and read 10 to 25 ps less setup slack than sign-off's
+  session of one corner (r19a at the tree stage: -39.4 against -25.5 ps), so they over-repair somewhat.
+- The Vt stage's summary line gives the worst hold before the stage as 160 to 200 ps, although the extracted
+  report just before it reads about 10 ps; the first full update after the extraction reads the hold slack too high.
+  The stage's hold check uses the target of 6 ps in that case. The cause was not found.
+- `scripts/report_excerpts.py` reads the broadcast check's log under its 1,125 MHz name, so the 1,250 MHz excerpt
+  `runs/excerpts/r20_1250_broadcast.txt` was written from a copy of `broadcast-timing-1250.log` under that name.
 - The Vt recovery spends setup slack for leakage: setup at SS fell from +31.2 ps on the routed block to +14.1 ps
   (the stage keeps 15 ps on every path through a swapped cell and 12 ps on the block), and the RVT cells on the
   output paths moved `dout` clock-to-output at SS from 428 to 502 ps (r13) to 471 to 563 ps (r17), within the
