@@ -32,8 +32,31 @@ The recovery now also puts back every swapped cell that drives a pin over its sl
 (``limit_drivers`` in ``flow/vt_recover.tcl``, ``40e4b5e``). The clone took that commit, and the same ``make
 signoff`` ran the Vt stage and every later stage again; the stages before it kept their stamps. The recovery put
 back nine more cells, ``_58444_`` among them (26,398 cells to RVT against 26,399), with the same slacks. Both grades
-then failed on ``rebuilt`` alone, and the views of this build were committed. ``--release`` of both grades and
-``make trial`` ran on the same build after the views and ``runs/signoff.csv`` of this run were in the clone.
+then failed on ``rebuilt`` alone, and the views of this build were committed (``55e9032``), with the
+``runs/signoff.csv`` that this run's ``--record`` wrote. With both in the clone, on the same build::
+
+    signoff run signoff/eldfell_pce_1250.toml --release -j 3   SIGNOFF PASS eldfell_pce_1250: 31 passed
+    signoff run signoff/eldfell_pce.toml --release -j 3        SIGNOFF PASS eldfell_pce: 31 passed
+    make trial NUM_CORES=6 TRIAL_SIGNOFF_FLAGS="-j 6"           (r20t, below)
+
+Lock, antenna and levels were not applicable (no lock beside a clone, no antenna rules in the kit, no hardened
+block below). A single clean pass of the release commit, from synthesis to sign-off without the second Vt stage,
+has not been run.
+
+Trial revision (r20t)
+---------------------
+
+The trial's ECO stopped at first in ``02_defaults_polarity.tcl``::
+
+    [ERROR FLW-0098] ECO: hold11015 carries the DEFAULTS synchronizer to a scan input
+
+r20's hold stage had put a buffer between the DEFAULTS synchronizer's output and the next flop's scan input. The
+script now leaves a buffer that feeds only scan inputs on the flop's own output, as it does a scan input itself
+(``0544c88``), and still stops if the output reaches the chain through any other cell. The trial then passed its
+proofs: 18 of 18 layers below M1 equal to the release's, the comparison failing as it must on a copy with one cell
+swapped (5 of 18 layers differ), the spare inverter ``spare_44_INV_3`` taken 1.9 um from the synchronizer, and the
+trial sign-off SIGNOFF PASS at both grades (30 passed each; rebuilt not applicable, since the trial hands over no
+views). ``make trial`` took about 45 minutes on six threads beside the two ``--release`` runs.
 
 Figures
 -------

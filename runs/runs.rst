@@ -352,3 +352,14 @@ that decided something is beside this table.
      - 57,780
      - 7,493
      - ``r20_release.rst``
+   * - r20t
+     - trial revision 0x02 (``trial/rev02``) on r20's final database
+     - metal-only ECO and proofs pass; trial sign-off SIGNOFF PASS at both grades
+     - +9.9 at 800 ps, +98.7 at 888.8 ps (sign-off, SS)
+     - 0
+     - +9.6 (sign-off, FF)
+     - 0
+     - 0 beyond the stock classes
+     - 57,780
+     - 7,493
+     - ``r20_release.rst``
