@@ -399,7 +399,8 @@ Measured figures
 ----------------
 
 The figures come from the sign-off run of the final database and from the timing models that ``make views`` writes
-from it (``scripts/view_figures.py`` reads their ranges). Slack is in ps with 5% OCV, the 10% SRAM derate and the
+from it (``scripts/view_figures.py`` reads their ranges). The rows that name r17 are release 1.2's; the models in
+``views/`` are now r20's, and their ranges have not been read again. Slack is in ps with 5% OCV, the 10% SRAM derate and the
 clock uncertainty in.
 
 .. list-table::
@@ -411,24 +412,24 @@ clock uncertainty in.
      - Run
      - Source
    * - Setup slack at SS
-     - +14.1 ps (func), +460.3 ps (shift)
-     - r17
+     - 1,250 MHz: +10.1 ps (func), +359.4 ps (shift); 1,125 MHz: +98.9 ps (func), +448.2 ps (shift)
+     - r20
      - sign-off
    * - Hold slack at FF
-     - +9.7 ps in both modes, against the +6 ps that flat timing needs
-     - r17
+     - +9.6 ps in both modes at both grades, against the +6 ps that flat timing needs
+     - r20
      - sign-off
    * - Mean ``core_clk`` arrival at the registers
-     - 266.1 ps at SS, 195.9 ps at TT, 156.5 ps at FF
-     - r17
+     - 261.6 ps at SS, 192.3 ps at TT, 153.3 ps at FF
+     - r20
      - sign-off
    * - Mean ``apb_clk`` arrival at the registers
-     - 194.8 ps at SS, 142.0 ps at TT, 112.3 ps at FF
-     - r17
+     - 196.2 ps at SS, 142.8 ps at TT, 112.9 ps at FF
+     - r20
      - sign-off
    * - ``core_clk`` port registers from the mean
-     - at most 35.9 ps at SS and 21.4 ps at FF, 70.6 ps of skew over all registers
-     - r17
+     - at most 30.9 ps at SS, 58.6 ps of skew over all registers
+     - r20
      - sign-off
    * - ``core_clk`` clock tree path, early to late
      - 223.9 to 342.6 ps at SS, 131.2 to 203.9 ps at FF
@@ -448,11 +449,11 @@ clock uncertainty in.
      - r17
      - func models
    * - Power of the workload at TT
-     - 64.2 mW, of which 38.6 mW in the SRAMs (22.6 mW of their view, 16 mW assumed), an estimate; cell leakage
-       0.033 mW at TT and 0.322 mW at SS (100 C)
-     - r17
+     - 1,125 MHz: 64.7 mW, of which 38.6 mW in the SRAMs (22.6 mW of their view, 16 mW assumed); 1,250 MHz: 69.6
+       mW, of which 40.9 mW in the SRAMs; estimates. Cell leakage 0.053 mW at TT and 0.464 mW at SS (100 C)
+     - r20
      - sign-off
    * - Static IR drop
-     - ``VDD`` 1.09% (7.6 mV), ``VSS`` 1.10% (7.7 mV) of 0.7 V, an estimate
-     - r17
+     - worst rail 1.21% (8.5 mV) at 1,125 MHz and 1.32% (9.3 mV) at 1,250 MHz of 0.7 V, an estimate
+     - r20
      - sign-off
