@@ -1094,8 +1094,8 @@ open row at the foot of the SRAM's pin channel, a few um from its clock pins. Th
 branches.
 
 The tree builder balances the gated branches with delay buffers ahead of each gate. Skew is used on purpose in one
-place. The gate of the control branch (``control_gate``, 49 registers: the period counter ``pair_count`` and
-``lower_ones``) joins its chain of delay buffers higher up, at the net whose arrival comes closest to 45 ps earlier
+place. The gate of the control branch (``control_gate``, 49 registers, among them the period counter ``pair_count``
+and ``lower_ones``) joins its chain of delay buffers higher up, at the net whose arrival comes closest to 45 ps earlier
 (``clock_branch_advance`` in ``flow/settings.tcl``, applied by ``flow/cts.tcl``), and buffers left without a load
 are removed.
 
