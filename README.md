@@ -24,7 +24,8 @@ such cells (`40e4b5e`); make ran the Vt stage and every later stage again on tha
 `rebuilt` alone, and the views built there were committed (`55e9032`). On that build, `signoff run
 signoff/eldfell_pce_1250.toml --release` and `signoff run signoff/eldfell_pce.toml --release` gave SIGNOFF PASS (31
 passed each, nothing open), and `make trial` gave SIGNOFF PASS at both grades (r20t). The figures in this README come
-from r20 unless a row names another run. Release 1.2 is commit `1108493` (run r17, rebuilt equal in r18); releases
+from r20 unless a row names another run: its flow and sign-off files are those of `40e4b5e`, which equal the
+head's, and the trial ran the ECO scripts of `0544c88`. Release 1.2 is commit `1108493` (run r17, rebuilt equal in r18); releases
 1.0 and 1.1 were the blocks of runs r12 (`cd57a0a`) and r13 (`d5ba3a8`).
 
 ## Release 1.3
