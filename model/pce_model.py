@@ -38,9 +38,11 @@ def symsat18(v):
     return max(-COMPONENT_MAX, min(COMPONENT_MAX, v))
 
 
-def sx4(b):
+def ones4(b):
+    # A 4-bit LFSR field read as ones' complement, -7 to 7. 0000 and 1111 both read 0, so the
+    # value has zero mean over the LFSR's 65,535 states.
     b &= 0xF
-    return b - 16 if b & 8 else b
+    return b - 15 if b & 8 else b
 
 
 def to_signed(v, bits):
@@ -78,7 +80,7 @@ def fix_phase_seed(seed):
 def walk(lfsr_state, walk_field):
     if walk_field == 0:
         return 0
-    return sx4(lfsr_state) << (walk_field - 1)
+    return ones4(lfsr_state) << (walk_field - 1)
 
 
 def phase_step(phi, inc, walk_field, lfsr_state):
@@ -91,9 +93,9 @@ def drift_angles(lfsr_state, drift_step_field):
     if drift_step_field == 0:
         return 0, 0, 0
     shift = drift_step_field - 1
-    x = sx4(lfsr_state) << shift
-    y = sx4(lfsr_state >> 4) << shift
-    z = sx4(lfsr_state >> 8) << shift
+    x = ones4(lfsr_state) << shift
+    y = ones4(lfsr_state >> 4) << shift
+    z = ones4(lfsr_state >> 8) << shift
     return x, y, z
 
 

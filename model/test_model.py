@@ -110,8 +110,8 @@ class ArithmeticTest(unittest.TestCase):
         self.assertEqual(model.symsat18(-(1 << 17)), -((1 << 17) - 1))
         self.assertEqual(model.symsat18(-5), -5)
 
-    def test_sx4(self):
-        self.assertEqual([model.sx4(b) for b in (0, 7, 8, 15)], [0, 7, -8, -1])
+    def test_ones4(self):
+        self.assertEqual([model.ones4(b) for b in (0, 7, 8, 14, 15)], [0, 7, -7, -1, 0])
 
 
 class SineTest(unittest.TestCase):

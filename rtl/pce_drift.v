@@ -82,7 +82,8 @@ module pce_drift (
     endfunction
 
     // Angles and rounding of the rotation step
-    // An angle is sx4 << (S - 1), so each term is the 4-bit nibble times the
+    // An angle is ones4 << (S - 1), the nibble read as ones' complement (-7 to
+    // 7, zero mean over the LFSR cycle), so each term is that value times the
     // component, and the sum rounds by 18 - S bits instead of 17. A step of 0
     // clears the nibbles and the rounding half, so the rotation adds nothing.
     assign angle = (drift_step == 4'd0) ? 12'd0 : lfsr[11:0];
@@ -134,7 +135,9 @@ module pce_drift (
 
                 wire [4:0] recoded;
 
-                assign recoded = {angle[4*ANGLE +: 4], 1'b0};
+                // The nibble's top bit enters below its lowest Booth digit, which
+                // adds it to the two's complement value: sx4 + b[3] is ones4.
+                assign recoded = {angle[4*ANGLE +: 4], angle[4*ANGLE+3]};
 
                 for (digit = 0; digit < 2; digit = digit + 1) begin : booth
                     pce_booth_row #(

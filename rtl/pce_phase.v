@@ -33,6 +33,7 @@ module pce_phase (
     reg [11:0] next_sine;
 
     wire [15:0] lfsr;
+    wire [3:0]  walk_nibble;
     wire [15:0] walk_base;
     wire [2:0]  walk_shift;
     wire [15:0] walk;
@@ -117,7 +118,11 @@ module pce_phase (
     endfunction
 
     // Random walk from the low LFSR nibble
-    assign walk_base = (phase_walk == 4'd0) ? 16'd0 : {{12{lfsr[3]}}, lfsr[3:0]};
+    // The nibble reads as ones' complement, -7 to 7: adding its top bit to the
+    // two's complement value makes 1111 read 0, so the step has zero mean over
+    // the LFSR cycle.
+    assign walk_nibble = lfsr[3:0] + {3'd0, lfsr[3]};
+    assign walk_base = (phase_walk == 4'd0) ? 16'd0 : {{12{walk_nibble[3]}}, walk_nibble};
     assign walk_shift = phase_walk[2:0] - 3'd1;
     assign walk = walk_base << walk_shift;
 

@@ -259,10 +259,10 @@ module eldfell_pce_tb;
     return clamp(v, -131071, 131071);
   endfunction
 
-  function automatic longint sx4(longint b);
+  function automatic longint ones4(longint b);
     longint n;
     n = b & 15;
-    return (n >= 8) ? n - 16 : n;
+    return (n >= 8) ? n - 15 : n;
   endfunction
 
   function automatic bit [15:0] lfsr8(bit [15:0] l);
@@ -526,9 +526,9 @@ module eldfell_pce_tb;
         y = 0;
         z = 0;
       end else begin
-        x = sx4(longint'(ld[3:0])) * (longint'(1) <<< (cfg.drift_step - 1));
-        y = sx4(longint'(ld[7:4])) * (longint'(1) <<< (cfg.drift_step - 1));
-        z = sx4(longint'(ld[11:8])) * (longint'(1) <<< (cfg.drift_step - 1));
+        x = ones4(longint'(ld[3:0])) * (longint'(1) <<< (cfg.drift_step - 1));
+        y = ones4(longint'(ld[7:4])) * (longint'(1) <<< (cfg.drift_step - 1));
+        z = ones4(longint'(ld[11:8])) * (longint'(1) <<< (cfg.drift_step - 1));
       end
       na = symsat18(qa + rhe(-qb * x - qc * y - qd * z, 17));
       nb = symsat18(qb + rhe(qa * x + qc * z - qd * y, 17));
@@ -536,7 +536,7 @@ module eldfell_pce_tb;
       nd = symsat18(qd + rhe(qa * z + qb * y - qc * x, 17));
       norm = na * na + nb * nb + nc * nc + nd * nd;
       f = 3 * 65536 - rhe(norm, 18);
-      walk = (cfg.phase_walk == 0) ? 0 : sx4(longint'(lp[3:0])) * (longint'(1) <<< (cfg.phase_walk - 1));
+      walk = (cfg.phase_walk == 0) ? 0 : ones4(longint'(lp[3:0])) * (longint'(1) <<< (cfg.phase_walk - 1));
       phi = (phi + longint'(cfg.phase_inc) + walk) & 65535;
       if (rhe(nb * f, 17) != symsat18(rhe(nb * f, 17)) || rhe(nc * f, 17) != symsat18(rhe(nc * f, 17))
           || rhe(nd * f, 17) != symsat18(rhe(nd * f, 17)))
