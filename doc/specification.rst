@@ -116,8 +116,9 @@ intermediate values. The following functions are used.
      - ``v`` clamped to ``[-2^(N-1), 2^(N-1) - 1]``
    * - ``symsat18(v)``
      - ``v`` clamped to ``[-(2^17 - 1), 2^17 - 1]``
-   * - ``sx4(b)``
-     - the 4-bit field ``b`` read as a signed value (-8 to 7)
+   * - ``ones4(b)``
+     - the 4-bit field ``b`` read as ones' complement (-7 to 7), which is ``b`` for ``b[3] = 0`` and ``b - 15``
+       otherwise. Both 0000 and 1111 read 0, so over the LFSR's 65,535 states the value has a mean of exactly 0.
 
 The parameter ``FD_TAPS`` (2 to 5) sets the number of FIR taps. ``C = floor((FD_TAPS - 1) / 2)`` is the centre-tap
 index, so ``C`` is 0, 1, 1 and 2 for 2, 3, 4 and 5 taps. The block is built with ``FD_TAPS`` 4 and therefore
@@ -349,7 +350,8 @@ Both LFSRs are 16-bit Fibonacci registers with the polynomial x^16 + x^14 + x^13
 Phase walk
 ~~~~~~~~~~
 
-``walk(P, W)`` is 0 when ``W`` is 0, and ``sx4(P[3:0]) * 2^(W-1)`` for ``W`` from 1 to 8.
+``walk(P, W)`` is 0 when ``W`` is 0, and ``ones4(P[3:0]) * 2^(W-1)`` for ``W`` from 1 to 8. The walk has zero mean,
+so it spreads the phase without a frequency offset. ``PHASE_INC`` is the only frequency offset.
 
 Drift
 ~~~~~
@@ -359,9 +361,11 @@ when ``S`` is 0 and are otherwise as follows.
 
 ::
 
-    x = sx4(L[3:0])  * 2^(S-1)
-    y = sx4(L[7:4])  * 2^(S-1)
-    z = sx4(L[11:8]) * 2^(S-1)
+    x = ones4(L[3:0])  * 2^(S-1)
+    y = ones4(L[7:4])  * 2^(S-1)
+    z = ones4(L[11:8]) * 2^(S-1)
+
+Each angle has zero mean, so the quaternion wanders with no steady turn about any axis.
 
 The quaternion is multiplied on the right by ``r = (1, x, y, z)`` (``q * r``), and each component saturates.
 
