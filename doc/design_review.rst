@@ -309,9 +309,9 @@ typical-only SRAM view, so they are estimates.
 
 Release 1.3 signs off one database twice, with ``signoff/eldfell_pce.toml`` at 1,125 MHz and
 ``signoff/eldfell_pce_1250.toml`` at 1,250 MHz (``core_clk`` 800 ps at SS). The grades differ only in the ``core_clk``
-period, the bound on the clock crossings and the throughput, and the flow closes against 800 ps. The timing figures of
-G1 and G2 come from release 1.2's routed database timed at 800 ps. The release 1.3 run that covers G1 and G2 has not
-been made, so both are open.
+period, the bound on the clock crossings and the throughput, and the flow closes against 800 ps. The failing cases of
+G1 and G2 come from release 1.2's routed database timed at 800 ps, and the release 1.3 runs in the rows below close
+both.
 
 .. list-table::
    :header-rows: 1

@@ -101,8 +101,8 @@ the macro, and both clocks must run throughout either reset. A power-up sequence
      - 4 ``apb_clk`` and 8 ``core_clk`` periods, 40 ns in func mode
      - ``din_valid`` low at the first four ``core_clk`` rising edges. The first pair may come at the fifth edge and is
        then accepted as pair 0 whichever way the synchronizer resolves. ``STATUS.CORE_RESET`` falls after the second,
-       third or fourth ``apb_clk`` edge, and a write of 1 to ``CTRL.COMMIT`` is accepted from the fifth. Before that
-       it returns PSLVERR.
+       third or fourth ``apb_clk`` edge. A write of 1 to ``CTRL.COMMIT`` returns PSLVERR while
+       ``STATUS.CORE_RESET`` reads 1, and is accepted from the fifth edge at the latest.
    * - ``apb_rst_n``
      - 4 ``apb_clk`` periods, 40 ns
      - ``apb_psel`` low at the first four ``apb_clk`` rising edges. The first transfer may start at the fifth.

@@ -167,7 +167,8 @@ Output
 ~~~~~~
 
 ``dout_valid`` is 1 for one cycle for each output pair. ``dout_data`` changes only when ``dout_valid`` is 1 and holds
-the last pair while ``dout_valid`` is 0. Both are 0 after a core reset until the first output pair.
+the last pair while ``dout_valid`` is 0. Both are 0 from the second ``core_clk`` edge after ``core_rst_n`` falls
+until the first output pair after the reset.
 
 Output pair ``n`` leaves once input pair ``n + 10`` has arrived, so the first ten accepted pairs after a core reset
 produce no output, and once they have arrived ``dout_valid`` repeats ``din_valid`` two cycles later. On an unbroken
@@ -328,13 +329,15 @@ zero-extended.
      - Meaning
    * - ``PENDING``
      - 1 from the end of a successful write of 1 to ``CTRL.COMMIT`` until the commit handshake is complete or
-       cancelled. 0 after an APB reset.
+       cancelled. 0 after an APB reset. After the ``core_clk`` edge at which the commit acts, a read of ``STATUS``
+       whose setup phase is sampled at one of the next five ``apb_clk`` edges returns ``PENDING`` 1, and one sampled
+       from the sixth edge on returns 0, or from the seventh or eighth when a synchronizer resolves late.
    * - ``DEFAULTS``
      - 1 from a core reset until a commit acts, so the core runs on the defaults. It passes through a synchronizer and
        shows a change two or three ``apb_clk`` edges after the core makes it.
    * - ``CORE_RESET``
-     - 1 while the APB side sees the core reset. It rises by the third ``apb_clk`` edge after ``core_rst_n`` falls,
-       and falls after the second, third or fourth ``apb_clk`` edge after ``core_rst_n`` rises.
+     - 1 while the APB side sees the core reset. It rises as ``core_rst_n`` falls, and falls after the second, third
+       or fourth ``apb_clk`` edge after ``core_rst_n`` rises.
 
 Revision field
 ~~~~~~~~~~~~~~
@@ -353,8 +356,9 @@ To change the configuration, you write the shadow registers, then write 1 to ``C
 until ``PENDING`` is 0. The core loads all the shadow values together at the next matrix-period boundary that the
 stream reaches and records ``R``, the index of the first pair of the new period, counted from the last core reset.
 When ``PENDING`` returns to 0 after a commit that acted, ``COMMIT_INDEX`` holds its ``R`` and ``DEFAULTS`` reads 0.
-``R`` is a multiple of 8 and at least 8. It is 32 bits and wraps. The pairs on which each field first acts,
-relative to ``R``, are tabled in *eldfell-pce specification*, section Configuration and commit.
+``R`` is a multiple of 8. It is 32 bits and wraps, so it is at least 8 until 2^32 pairs have passed since the core
+reset. The pairs on which each field first acts, relative to ``R``, are tabled in *eldfell-pce specification*, section
+Configuration and commit.
 
 A commit written while the stream is stopped stays pending until the first boundary after traffic resumes. Meanwhile
 every shadow write and a second commit return PSLVERR, and only a reset can cancel it.
@@ -393,9 +397,8 @@ reset share a register or a memory. The outcome is defined in every case below.
        may not show its ``R``.
    * - An APB reset while a commit is pending
      - The commit acts with the values written before the reset, or not at all, never with default or mixed values.
-       After the reset ``PENDING`` reads 0 and the shadow registers hold their defaults. ``COMMIT_INDEX`` reads 0,
-       except that it may take the ``R`` of a commit that acted during the reset in the first ``apb_clk`` cycles
-       after the reset ends. If the commit acted and was the first since the core reset, ``DEFAULTS`` reads 0.
+       After the reset ``PENDING`` reads 0 and the shadow registers hold their defaults. ``COMMIT_INDEX`` reads 0.
+       If the commit acted and was the first since the core reset, ``DEFAULTS`` reads 0.
    * - Both resets while a commit is pending
      - The commit is cancelled or discarded. The core comes out on the defaults with ``DEFAULTS`` at 1, no commit
        pending and the shadow registers at their defaults.
@@ -438,9 +441,8 @@ After each reset
    * - APB
      - an APB transfer whose setup phase is sampled at the fifth ``apb_clk`` edge after ``apb_rst_n`` rises,
        ``apb_psel`` low at the first four
-     - Served with every register at its reset value and ``PENDING`` 0. ``COMMIT_INDEX`` reads 0, or the ``R`` of
-       a commit that acted during the reset. A commit is accepted unless the core is in reset. The sample stream is
-       not disturbed by the APB reset.
+     - Served with every register at its reset value and ``PENDING`` 0. ``COMMIT_INDEX`` reads 0. A commit is
+       accepted unless the core is in reset. The sample stream is not disturbed by the APB reset.
    * - both
      - both of the above
      - As above, with the core on the defaults.

@@ -607,7 +607,7 @@ synchronously through a two-stage reset synchronizer. The synchronizers use flip
 Every other register uses a synchronous reset from a local registered copy of its domain's synchronized reset,
 because ASAP7 scan flip-flops have no asynchronous reset. A synchronous reset only acts on a clock edge, so every
 clock gate is enabled during its domain's reset (enable OR the local reset copy), and both clocks must run during
-either reset.
+either reset. Outside the resets ``apb_clk`` may stop, and a commit in flight completes once it runs again.
 
 Core reset
 ~~~~~~~~~~
@@ -619,7 +619,7 @@ sets ``DEFAULTS``, which stays 1 until a commit acts. The SRAM contents are left
 them. The SRAM clocks run during the reset because their gates are open, but nothing is written, since the write
 enable needs ``adv``. The shadow registers are not touched.
 
-The core reset also reaches the APB side through a two-stage synchronizer, where ``STATUS.CORE_RESET`` shows it.
+The core reset also reaches the APB side through a reset synchronizer, where ``STATUS.CORE_RESET`` shows it.
 While the APB side sees it, ``req`` is held low, so a pending commit is cancelled and never runs after the reset, and
 a write of 1 to ``CTRL.COMMIT`` returns PSLVERR.
 
@@ -667,11 +667,11 @@ The core reset must clear the core and also the commit handshake on the APB side
 
 - On ``core_clk`` the first edge loads the local reset copies, and the next two are gated edges with the reset
   asserted, which clear every register. That is three edges, and eight periods leave five edges of margin.
-- On ``apb_clk`` the synchronizer shows the core reset at the second edge, or the third if its first stage resolves
-  late, and ``req`` is held low from the next edge, the fourth at the latest. So ``req`` is low before
-  ``core_rst_n`` rises. The core's request synchronizer shows the low request within three ``core_clk`` edges, long
-  before the first boundary after the reset, which comes no earlier than the 13th ``core_clk`` edge after
-  ``core_rst_n`` rises (four edges with ``din_valid`` low, then eight pairs).
+- On ``apb_clk`` the core reset arrives through a reset synchronizer that is asserted as ``core_rst_n`` falls, so
+  ``STATUS.CORE_RESET`` reads 1 at the first ``apb_clk`` edge after the fall, and ``req`` is held low from that
+  edge. So ``req`` is low before ``core_rst_n`` rises. The core's request synchronizer shows the low request within
+  three ``core_clk`` edges, long before the first boundary after the reset, which comes no earlier than the 13th
+  ``core_clk`` edge after ``core_rst_n`` rises (four edges with ``din_valid`` low, then eight pairs).
 
 In func mode the ``apb_clk`` part is the longer and sets 40 ns. This also covers the case in which a commit acts
 just before a core reset. The APB side may not have seen ``ack`` yet and still holds ``req`` high, but the reset
@@ -881,8 +881,8 @@ the MX orientation and reach the sample window at the mouth of the pin channel, 
      - 0 to 5 ns
      - about 4.9 ns each way on ``apb_clk``
 
-The port registers stay within 30 ps of the mean clock arrival, so they are never behind a clock gate (a gated
-branch lands tens of ps off the mean).
+The ``din`` and ``dout`` port registers are never behind a clock gate (a gated branch lands tens of ps off the
+mean), and they stay within the sign-off window of 5% of the period around the mean clock arrival.
 
 Clock domain crossings
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -901,7 +901,7 @@ The bound is the same in both modes, so the shift SDC of each grade carries its 
    * - ``req``
      - APB to core
      - two-stage synchronizer
-   * - ``ack``, ``DEFAULTS``, core reset
+   * - ``ack``, ``DEFAULTS``
      - core to APB
      - two-stage synchronizer each
    * - shadow registers
@@ -913,6 +913,9 @@ The bound is the same in both modes, so the shift SDC of each grade carries its 
    * - ``core_rst_n``, ``apb_rst_n``
      - pin to own domain
      - reset synchronizer, asserted at once, released at the second edge
+   * - ``core_rst_n``
+     - pin to APB
+     - reset synchronizer on ``apb_clk``, asserted at once, released at the second edge
 
 Floorplan
 ---------
