@@ -257,7 +257,7 @@ struct Transfer {
 // APB master with a random program of configurations, single accesses and pauses
 class Master {
 public:
-    explicit Master(Random& random) : random(random) {}
+    Master(Random& random, bool walk_drift_off) : random(random), walk_drift_off(walk_drift_off) {}
 
     void reset() {
         queue.clear();
@@ -363,7 +363,7 @@ private:
 
     // Write shadow registers, commit and poll STATUS until PENDING falls
     // The first configuration writes every field and a non-zero DRIFT_STEP, so that
-    // the drift steps from the first commit on.
+    // the drift steps from the first commit on, unless the walk and drift are held off.
     void configure(bool every_field) {
         uint32_t addresses[7 + FD_TAPS] = {DELAY_X, DELAY_Y, PHASE_INC, PHASE_WALK, DRIFT_STEP, DRIFT_SEED, PHASE_SEED};
         for (int tap = 0; tap < FD_TAPS; ++tap) {
@@ -378,7 +378,8 @@ private:
             }
             uint32_t data = value(address, !every_field);
             if (every_field && address == DRIFT_STEP) {
-                data = random.between(1, 8);
+                uint32_t step = uint32_t(random.between(1, 8));
+                data = walk_drift_off ? 0 : step;
             }
             queue.push_back(Transfer{true, address, data, false, 0});
             if (random.chance(0.2)) {
@@ -428,9 +429,14 @@ private:
             return (above & ~0x1ffu) | delay;
         }
         case PHASE_WALK:
-        case DRIFT_STEP:
+        case DRIFT_STEP: {
             if (outside) return (above & ~0xfu) | uint32_t(random.between(9, 15));
-            return (above & ~0xfu) | uint32_t(random.below(9));
+
+            // Hold the field at 0 but keep the draw, so the rest of the program is unchanged.
+            // An out-of-range value above still returns PSLVERR and leaves the field at 0.
+            uint32_t field = uint32_t(random.below(9));
+            return (above & ~0xfu) | (walk_drift_off ? 0 : field);
+        }
         case PHASE_INC:
             return (above & ~0xffffu) | uint32_t(random.chance(0.3) ? random.below(64) : random.bits() & 0xffff);
         case DRIFT_SEED:
@@ -447,6 +453,7 @@ private:
     }
 
     Random& random;
+    bool walk_drift_off;
     std::deque<Transfer> queue;
     Transfer current{};
     Phase phase = Phase::idle;
@@ -472,13 +479,17 @@ int main(int argc, char** argv) {
     uint64_t seed = 1;
     uint64_t cycles = 5000000;
     uint64_t progress = 0;
-    for (int index = 1; index + 1 < argc; index += 2) {
-        if (!std::strcmp(argv[index], "--seed")) {
-            seed = number(argv[index + 1]);
-        } else if (!std::strcmp(argv[index], "--cycles")) {
-            cycles = number(argv[index + 1]);
-        } else if (!std::strcmp(argv[index], "--progress")) {
-            progress = number(argv[index + 1]);
+    bool walk_drift_off = false;
+    for (int index = 1; index < argc; ++index) {
+        bool valued = index + 1 < argc;
+        if (!std::strcmp(argv[index], "--walk-drift-off")) {
+            walk_drift_off = true;
+        } else if (valued && !std::strcmp(argv[index], "--seed")) {
+            seed = number(argv[++index]);
+        } else if (valued && !std::strcmp(argv[index], "--cycles")) {
+            cycles = number(argv[++index]);
+        } else if (valued && !std::strcmp(argv[index], "--progress")) {
+            progress = number(argv[++index]);
         } else {
             std::fprintf(stderr, "cosim: unknown option %s\n", argv[index]);
             return 2;
@@ -493,13 +504,14 @@ int main(int argc, char** argv) {
     int reference_seed = int(2 * seed + 1);
     Side<Vcurrent> current("current", current_seed);
     Side<Vreference> reference("reference", reference_seed);
-    std::printf("seed %" PRIu64 ": %" PRIu64 " core cycles, power-up seeds %d (current) and %d (reference)\n", seed,
-                cycles, current_seed, reference_seed);
+    std::printf("seed %" PRIu64 ": %" PRIu64 " core cycles, power-up seeds %d (current) and %d (reference)%s\n",
+                seed, cycles, current_seed, reference_seed,
+                walk_drift_off ? ", PHASE_WALK and DRIFT_STEP held at 0" : "");
     std::fflush(stdout);
 
     Random random(0x9e3779b97f4a7c15ull * seed + 1);
     Stream stream(random);
-    Master master(random);
+    Master master(random, walk_drift_off);
     ResetPin core_reset(random, 20 * (CORE_HIGH + CORE_LOW), 100000 * (CORE_HIGH + CORE_LOW));
     ResetPin apb_reset(random, 5 * 2 * APB_HALF, 10000 * 2 * APB_HALF);
     core_reset.power_up();

@@ -103,12 +103,12 @@ def link(current, reference, work):
 
 
 # Run one seed and pass its progress on
-def run_seed(program, seed, cycles, work):
+def run_seed(program, seed, cycles, options, work):
     log_path = os.path.join(work, f"seed_{seed}.log")
     verdict = None
     with open(log_path, "w") as log:
-        process = subprocess.Popen([program, "--seed", str(seed), "--cycles", str(cycles)], stdout=subprocess.PIPE,
-                                   stderr=subprocess.STDOUT, text=True)
+        process = subprocess.Popen([program, "--seed", str(seed), "--cycles", str(cycles)] + options,
+                                   stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         for line in process.stdout:
             log.write(line)
             say(line.rstrip())
@@ -148,6 +148,8 @@ def main():
     parser.add_argument("--seeds", type=int, default=4)
     parser.add_argument("--first-seed", type=int, default=1)
     parser.add_argument("--jobs", type=int, default=4, help="seeds at a time, and the threads of each build")
+    parser.add_argument("--walk-drift-off", action="store_true",
+                        help="hold PHASE_WALK and DRIFT_STEP at 0 in every configuration")
     arguments = parser.parse_args()
     work = os.path.abspath(arguments.work)
     os.makedirs(work, exist_ok=True)
@@ -166,7 +168,8 @@ def main():
             reference, full = extract(arguments.reference, work)
             reference_name = full[:7]
         say(f"== current: {shown(current)}, reference: {reference_name}, "
-            f"{arguments.cycles} core cycles for each of {count(arguments.seeds, 'seed')}")
+            f"{arguments.cycles} core cycles for each of {count(arguments.seeds, 'seed')}"
+            + (", PHASE_WALK and DRIFT_STEP held at 0" if arguments.walk_drift_off else ""))
         current_model = verilate(current, "Vcurrent", work, arguments.jobs)
         reference_model = verilate(reference, "Vreference", work, arguments.jobs)
         program = link(current_model, reference_model, work)
@@ -178,8 +181,9 @@ def main():
 
     # Run the seeds
     seeds = list(range(arguments.first_seed, arguments.first_seed + arguments.seeds))
+    options = ["--walk-drift-off"] if arguments.walk_drift_off else []
     with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, arguments.jobs)) as pool:
-        verdicts = list(pool.map(lambda seed: run_seed(program, seed, arguments.cycles, work), seeds))
+        verdicts = list(pool.map(lambda seed: run_seed(program, seed, arguments.cycles, options, work), seeds))
     say(f"== ran {count(len(seeds), 'seed')} in {time.time() - built:.0f} s")
 
     compared = sum(figure(r"(\d+) core cycles compared|FAIL: core cycle (\d+)", verdict) for verdict in verdicts)
@@ -200,7 +204,8 @@ def main():
                               r"(\d+) seen acted")]
     say(f"cosim: PASS: {compared} core cycles over {count(len(seeds), 'seed')} without a difference between "
         f"{shown(current)} and {reference_name} ({totals[0]} output pairs, {totals[1]} core resets, "
-        f"{totals[2]} APB resets, {totals[3]} APB transfers, {totals[4]} commits seen acted)")
+        f"{totals[2]} APB resets, {totals[3]} APB transfers, {totals[4]} commits seen acted"
+        + (", PHASE_WALK and DRIFT_STEP held at 0)" if arguments.walk_drift_off else ")"))
     return 0
 
 
