@@ -35,7 +35,7 @@ COMMON := flow/common.tcl flow/settings.tcl flow/names.tcl flow/gates.tcl constr
 	constraints/eldfell_pce_1250.shift.sdc
 
 .PHONY: FORCE synth floorplan place cts route final views update-views eco ci-flow early check-floorplan bench ci-signoff ci signoff clean model-test cases picture integration-tables own-checks check-selftest check-broadcast-selftest check-eco-route-selftest check-spares check-spares-selftest trial trial-synth trial-proofs \
-	cosim cosim-short cosim-selftest
+	cosim cosim-short cosim-selftest walk-mean walk-mean-selftest
 
 # Content stamps
 # A stage reruns only when the checksum of its inputs changed. The stamp is rewritten
@@ -450,6 +450,28 @@ cosim-selftest:
 	@$(MAKE) --no-print-directory cosim COSIM_CURRENT_DIR=. COSIM_CYCLES=200000 COSIM_SEEDS=1 \
 		|| { echo "cosim-selftest failed: the run against $(COSIM_REF) did not pass"; exit 1; }
 	@echo "cosim-selftest passed: the fault differs and the working tree matches $(COSIM_REF)"
+
+# Walk and drift means
+# A Verilator run of the RTL measures the mean step of the phase walk and of the drift angles
+# over 8,192 matrix periods, at PHASE_WALK and DRIFT_STEP of 8 and 7 and three seeds each.
+# The self-test measures WALK_MEAN_OLD, the last RTL that read the LFSR nibbles as two's
+# complement, whose mean step of -1/2 must fail every measurement.
+WALK_MEAN_WORK ?= build/walk_mean
+WALK_MEAN_OLD := 29e2106^
+WALK_MEAN_RUN := python3 tests/walk_mean/run_walk_mean.py
+walk-mean:
+	$(WALK_MEAN_RUN) --work $(WALK_MEAN_WORK)/current
+
+walk-mean-selftest:
+	@mkdir -p $(WALK_MEAN_WORK)
+	@echo "== RTL of $(WALK_MEAN_OLD)"
+	@$(WALK_MEAN_RUN) --commit $(WALK_MEAN_OLD) --work $(WALK_MEAN_WORK)/old 2>&1 | tee $(WALK_MEAN_WORK)/old.log; \
+	status=$${PIPESTATUS[0]}; \
+	if [ $$status = 1 ] && tail -1 $(WALK_MEAN_WORK)/old.log | grep -q "^walk-mean: FAIL: \([0-9]*\) of \1 measurements"; then \
+		echo "walk-mean-selftest passed: every measurement fails on $(WALK_MEAN_OLD)"; \
+	else \
+		echo "walk-mean-selftest failed: exit $$status, and not every measurement failed on $(WALK_MEAN_OLD)"; exit 1; \
+	fi
 
 clean:
 	rm -rf $(BUILD) $(foreach grade,$(GRADES),$(SIGNOFF_OUT)/$(grade) $(SIGNOFF_OUT)/$(grade).early)
