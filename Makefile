@@ -262,12 +262,13 @@ ci-signoff:
 	if [ -n "$$failed" ]; then echo "make ci-signoff failed:$$failed"; exit 1; fi
 
 # Continuous integration: the model tests, sign-off of the sources at both grades, a short
-# co-simulation against the reference commit, the flow through global placement and the spare
+# co-simulation against the reference commit, the walk and drift means with their self-test, the
+# flow through global placement and the spare
 # cells, the early constraint check of both grades on that database, the floorplan check and the
 # spare check with its self-test
 # Every step runs even after one fails, so that one run shows every failure.
-CI_STEPS := model-test check-selftest ci-signoff cosim-short ci-flow early check-floorplan check-spares \
-	check-spares-selftest
+CI_STEPS := model-test check-selftest ci-signoff cosim-short walk-mean walk-mean-selftest ci-flow early \
+	check-floorplan check-spares check-spares-selftest
 ci:
 	@failed=""; \
 	for step in $(CI_STEPS); do \
