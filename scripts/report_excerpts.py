@@ -64,6 +64,9 @@ def main():
     parser.add_argument("run", help="run name, such as r08")
     parser.add_argument("out", type=pathlib.Path, help="folder for the excerpts")
     parser.add_argument("--own-checks", type=pathlib.Path, help="work folder of make own-checks, for the broadcast timing summary and the spare report")
+    parser.add_argument("--broadcast-log", default="broadcast-timing.log",
+                        help="name of the broadcast timing log in the own-checks folder (broadcast-timing-1250.log "
+                        "for the 1,250 MHz grade)")
     parser.add_argument("--trial", type=pathlib.Path,
                         help="build folder of a trial metal-only revision (make trial), for its ECO log and proofs; "
                         "the sign-off folder is then the trial's")
@@ -115,7 +118,7 @@ def main():
     # Write the summary of the broadcast timing check
     if args.own_checks:
         print("report-excerpts: broadcast timing")
-        summary = broadcast_summary(read(args.own_checks / "broadcast-timing.log"))
+        summary = broadcast_summary(read(args.own_checks / args.broadcast_log))
         (args.out / f"{args.run}_broadcast.txt").write_text(
             own_header + summary + "\n")
     # Write the spare report
