@@ -85,6 +85,27 @@ def ties_up_coef(entries):
     return coef
 
 
+def sx4(b):
+    # two's complement reading of a nibble, -8 to 7
+    b &= 0xF
+    return b - 16 if b & 8 else b
+
+
+def nibble_sums(seed):
+    # Sum the walk and the three drift angles over the cycle, sampled once a period as in the block
+    walk = 0
+    angles = [0, 0, 0]
+    states = set()
+    v = seed
+    for _ in range(65535):
+        states.add(v)
+        walk += model.walk(v, 1)
+        for k, angle in enumerate(model.drift_angles(v, 1)):
+            angles[k] += angle
+        v = model.lfsr8(v)
+    return len(states), v, walk, angles
+
+
 class ArithmeticTest(unittest.TestCase):
 
     def test_rhe_ties_to_even(self):
@@ -159,6 +180,20 @@ class LfsrTest(unittest.TestCase):
             w = model.lfsr(w)
         self.assertEqual(model.lfsr8(v), w)
 
+    def test_nibbles_zero_mean(self):
+        for seed in (model.DEFAULT_PHASE_SEED, model.DEFAULT_DRIFT_SEED):
+            count, last, walk, angles = nibble_sums(seed)
+            print(f"\nseed 0x{seed:04X}: {count} states, walk sum {walk}, angle sums {angles}", flush=True)
+            self.assertEqual((count, last), (65535, seed), "lfsr8 misses part of the cycle")
+            self.assertEqual(walk, 0, "walk has a mean")
+            self.assertEqual(angles, [0, 0, 0], "a drift angle has a mean")
+
+        # read as two's complement, each nibble averages -1/2
+        with mock.patch.object(model, "ones4", sx4):
+            _, _, walk, angles = nibble_sums(model.DEFAULT_DRIFT_SEED)
+        print(f"two's complement: walk sum {walk}, angle sums {angles}", flush=True)
+        self.assertEqual([walk] + angles, [-32768] * 4)
+
     def test_zero_seed_replaced_r16(self):
         self.assertEqual(model.lfsr(0), 0, "an unfixed zero seed would stick")
         self.assertEqual(model.fix_drift_seed(0), 0xACE1)
@@ -218,12 +253,13 @@ class DriftTest(unittest.TestCase):
 
     def test_rotation_terms(self):
         x, y, z = model.drift_angles(0x0F87, 3)
-        self.assertEqual((x, y, z), (7 * 4, -8 * 4, -1 * 4))
+        self.assertEqual((x, y, z), (7 * 4, -7 * 4, 0))
         self.assertEqual(model.drift_angles(0xFFFF, 0), (0, 0, 0))
 
     def test_phase_step(self):
         self.assertEqual(model.phase_step(0xFFF0, 0x0020, 0, 0), 0x0010)
-        self.assertEqual(model.phase_step(0x0000, 0, 8, 0x000F), (-1 << 7) & 0xFFFF)
+        self.assertEqual(model.phase_step(0x0000, 0, 8, 0x000F), 0x0000)
+        self.assertEqual(model.phase_step(0x0000, 0, 8, 0x0008), (-7 << 7) & 0xFFFF)
         self.assertEqual(model.phase_step(0x0100, 0x0010, 1, 0x0007), 0x0117)
 
 
