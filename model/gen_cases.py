@@ -172,7 +172,22 @@ def case_trailing(fd_taps):
     return pairs, events
 
 
-def case_drift_rounding(fd_taps):
+# Length, commit style, drift step, drift seed, phase increment, walk and phase seed of each segment
+ROUNDING_SEGMENTS = [
+    (120, STOP, 8, 0xECC9, 0x0123, 0, model.DEFAULT_PHASE_SEED),
+    (220, STOP, 6, 0x1B6B, 0x0123, 0, model.DEFAULT_PHASE_SEED),
+    (72, STOP, 8, 0x0682, 0x0400, 0, model.DEFAULT_PHASE_SEED),
+    (250, STOP, 8, 0x2582, 0x0123, 0, model.DEFAULT_PHASE_SEED),
+    (72, STOP, 8, 0x02A4, 0x0800, 0, model.DEFAULT_PHASE_SEED),
+    (72, STOP, 8, 0x068E, 0x0400, 0, model.DEFAULT_PHASE_SEED),
+    (72, STOP, 8, 0x08A2, 0x0400, 0, model.DEFAULT_PHASE_SEED),
+    (72, TRAFFIC, 8, 0x7B4B, 0x426E, 2, 0xCAE5),
+    (104, TRAFFIC, 5, 0x25CB, 0x33E6, 0, 0x08E1),
+    (72, TRAFFIC, 6, 0xEABA, 0x913A, 1, 0x8A5F),
+]
+
+
+def case_drift_rounding(fd_taps, segments=ROUNDING_SEGMENTS):
     # Each of the first seven seeds brings a Newton product or the norm within a few units of its
     # rounding point within 30 periods of the reset, so a one-unit error there reaches the matrix.
     # The last three were found by searching the model for Jones matrix sums near a tie in period 3.
@@ -183,19 +198,6 @@ def case_drift_rounding(fd_taps):
     # 104 pairs because at 72 the bench reads STATUS after the next core reset at the third apb_clk
     # edge, where CORE_RESET may legally read 0, and its check expects 1.
     rng = case_random("drift_rounding")
-    default_seed = model.DEFAULT_PHASE_SEED
-    segments = [
-        (120, STOP, 8, 0xECC9, 0x0123, 0, default_seed),
-        (220, STOP, 6, 0x1B6B, 0x0123, 0, default_seed),
-        (72, STOP, 8, 0x0682, 0x0400, 0, default_seed),
-        (250, STOP, 8, 0x2582, 0x0123, 0, default_seed),
-        (72, STOP, 8, 0x02A4, 0x0800, 0, default_seed),
-        (72, STOP, 8, 0x068E, 0x0400, 0, default_seed),
-        (72, STOP, 8, 0x08A2, 0x0400, 0, default_seed),
-        (72, TRAFFIC, 8, 0x7B4B, 0x426E, 2, 0xCAE5),
-        (104, TRAFFIC, 5, 0x25CB, 0x33E6, 0, 0x08E1),
-        (72, TRAFFIC, 6, 0xEABA, 0x913A, 1, 0x8A5F),
-    ]
     pairs = []
     events = []
     for number, (length, style, step, seed, increment, walk, phase_seed) in enumerate(segments):
@@ -214,13 +216,13 @@ SATURATION_COMMITS = [
 ]
 
 
-def case_drift_saturation(fd_taps):
+def case_drift_saturation(fd_taps, commits=SATURATION_COMMITS):
     # The reseeds were chosen by searching the drift model for a walk to (0, 0, 1, 0). The Newton
     # step that gives q_902 rounds c to 2^17, which must saturate to 2^17 - 1.
     rng = case_random("drift_saturation")
     pairs = random_pairs(rng, 7300)
     events = [commit(index, STOP, fd_taps=fd_taps, drift_step=8, drift_seed=seed)
-              for index, seed in SATURATION_COMMITS]
+              for index, seed in commits]
     return pairs, events
 
 
