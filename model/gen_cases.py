@@ -174,29 +174,30 @@ def case_trailing(fd_taps):
 
 # Length, commit style, drift step, drift seed, phase increment, walk and phase seed of each segment
 ROUNDING_SEGMENTS = [
-    (120, STOP, 8, 0xECC9, 0x0123, 0, model.DEFAULT_PHASE_SEED),
-    (220, STOP, 6, 0x1B6B, 0x0123, 0, model.DEFAULT_PHASE_SEED),
-    (72, STOP, 8, 0x0682, 0x0400, 0, model.DEFAULT_PHASE_SEED),
-    (250, STOP, 8, 0x2582, 0x0123, 0, model.DEFAULT_PHASE_SEED),
-    (72, STOP, 8, 0x02A4, 0x0800, 0, model.DEFAULT_PHASE_SEED),
-    (72, STOP, 8, 0x068E, 0x0400, 0, model.DEFAULT_PHASE_SEED),
-    (72, STOP, 8, 0x08A2, 0x0400, 0, model.DEFAULT_PHASE_SEED),
-    (72, TRAFFIC, 8, 0x7B4B, 0x426E, 2, 0xCAE5),
-    (104, TRAFFIC, 5, 0x25CB, 0x33E6, 0, 0x08E1),
-    (72, TRAFFIC, 6, 0xEABA, 0x913A, 1, 0x8A5F),
+    (120, STOP, 8, 0x5B69, 0xFFBE, 0, model.DEFAULT_PHASE_SEED),
+    (220, STOP, 6, 0xADE4, 0x92C6, 0, model.DEFAULT_PHASE_SEED),
+    (72, STOP, 8, 0x0062, 0xD55E, 0, model.DEFAULT_PHASE_SEED),
+    (250, STOP, 8, 0x05B5, 0x7B6A, 0, model.DEFAULT_PHASE_SEED),
+    (72, STOP, 8, 0x0264, 0x0800, 0, model.DEFAULT_PHASE_SEED),
+    (72, STOP, 8, 0x0066, 0xDBB5, 0, model.DEFAULT_PHASE_SEED),
+    (72, STOP, 8, 0x0069, 0x6556, 0, model.DEFAULT_PHASE_SEED),
+    (72, TRAFFIC, 8, 0x9543, 0x3E60, 2, 0x5F9E),
+    (104, TRAFFIC, 5, 0xF5BC, 0x332C, 0, 0xCCCD),
+    (72, TRAFFIC, 6, 0x8655, 0x1122, 1, 0x2EB9),
 ]
 
 
 def case_drift_rounding(fd_taps, segments=ROUNDING_SEGMENTS):
-    # Each of the first seven seeds brings a Newton product or the norm within a few units of its
-    # rounding point within 30 periods of the reset, so a one-unit error there reaches the matrix.
-    # The last three were found by searching the model for Jones matrix sums near a tie in period 3.
-    # J21i and then J12r land exactly on a tie with an even quotient, and J21r lands 32 units above
-    # one, so an entry rounded the other way changes the output. These three commit in traffic,
-    # because a commit during a stop takes a random draw in the bench when the case is loaded, and
-    # that would move the gaps and reset timing of the first seven segments. The J12r segment runs
-    # 104 pairs because at 72 the bench reads STATUS after the next core reset at the third apb_clk
-    # edge, where CORE_RESET may legally read 0, and its check expects 1.
+    # The seeds and phase settings come from model/search_cases.py. In each of the first seven
+    # segments the norm lands within three units of its rounding point within 30 periods of the reset
+    # (below it in segments 0, 1 and 3, above it in the others), and a Newton factor rounded the
+    # other way there changes the output. In period 3 of the last three, J21i and then J12r land
+    # exactly on a tie with an even quotient, and J21r lands 32 units above one, so an entry rounded
+    # the other way changes the output. These three commit in traffic, because a commit during a
+    # stop takes a random draw in the bench when the case is loaded, and that would move the gaps and
+    # reset timing of the first seven segments. The J12r segment runs 104 pairs because at 72 the
+    # bench reads STATUS after the next core reset at the third apb_clk edge, where CORE_RESET may
+    # legally read 0, and its check expects 1.
     rng = case_random("drift_rounding")
     pairs = []
     events = []
@@ -211,14 +212,15 @@ def case_drift_rounding(fd_taps, segments=ROUNDING_SEGMENTS):
 
 # Commit index and drift seed of each step of the saturation case
 SATURATION_COMMITS = [
-    (8, 0x0B5E), (616, 0x0B5E), (1224, 0x0B5E), (1832, 0x0B5E), (2440, 0x0B5E), (3048, 0x0B5E), (3656, 0x0B5E),
-    (4264, 0x842E), (4944, 0x842E), (5624, 0x4B0B), (6232, 0x4B0B), (6840, 0xBF6C),
+    (8, 0xBD4B), (696, 0xBD4B), (1384, 0xBD4B), (2072, 0xBD4B), (2760, 0xBD4B), (3448, 0xBD4B), (4136, 0xBD4B),
+    (4824, 0xBD4B), (5448, 0xBD4B), (6072, 0xD993), (6632, 0x48D3),
 ]
 
 
 def case_drift_saturation(fd_taps, commits=SATURATION_COMMITS):
-    # The reseeds were chosen by searching the drift model for a walk to (0, 0, 1, 0). The Newton
-    # step that gives q_902 rounds c to 2^17, which must saturate to 2^17 - 1.
+    # The reseeds come from model/search_cases.py, a walk to (0, 0, 1, 0) that takes at each commit
+    # the seed ending highest in c, and at the last one the seed that saturates first. The Newton
+    # step that gives q_831 rounds c to 2^17, which must saturate to 2^17 - 1.
     rng = case_random("drift_saturation")
     pairs = random_pairs(rng, 7300)
     events = [commit(index, STOP, fd_taps=fd_taps, drift_step=8, drift_seed=seed)
