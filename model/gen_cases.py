@@ -184,6 +184,7 @@ ROUNDING_SEGMENTS = [
     (72, TRAFFIC, 8, 0x9543, 0x3E60, 2, 0x5F9E),
     (104, TRAFFIC, 5, 0xF5BC, 0x332C, 0, 0xCCCD),
     (72, TRAFFIC, 6, 0x8655, 0x1122, 1, 0x2EB9),
+    (72, TRAFFIC, 8, 0x33B3, 0x0123, 0, model.DEFAULT_PHASE_SEED),
 ]
 
 
@@ -191,13 +192,15 @@ def case_drift_rounding(fd_taps, segments=ROUNDING_SEGMENTS):
     # The seeds and phase settings come from model/search_cases.py. In each of the first seven
     # segments the norm lands within three units of its rounding point within 30 periods of the reset
     # (below it in segments 0, 1 and 3, above it in the others), and a Newton factor rounded the
-    # other way there changes the output. In period 3 of the last three, J21i and then J12r land
+    # other way there changes the output. In period 3 of segments 7 to 9, J21i and then J12r land
     # exactly on a tie with an even quotient, and J21r lands 32 units above one, so an entry rounded
-    # the other way changes the output. These three commit in traffic, because a commit during a
-    # stop takes a random draw in the bench when the case is loaded, and that would move the gaps and
-    # reset timing of the first seven segments. The J12r segment runs 104 pairs because at 72 the
-    # bench reads STATUS after the next core reset at the third apb_clk edge, where CORE_RESET may
-    # legally read 0, and its check expects 1.
+    # the other way changes the output. In segment 10 a carry fault in the first 3:2 compressor of
+    # the Newton product tree of b (bit 9 of row 1 inverted in its first carry term, which moves the
+    # total by 1024) changes a rounded result, and the change reaches the output. The last
+    # four commit in traffic, because a commit during a stop takes a random draw in the bench when
+    # the case is loaded, and that would move the gaps and reset timing of the first seven segments.
+    # The J12r segment runs 104 pairs because at 72 the bench reads STATUS after the next core reset
+    # at the third apb_clk edge, where CORE_RESET may legally read 0, and its check expects 1.
     rng = case_random("drift_rounding")
     pairs = []
     events = []

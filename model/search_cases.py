@@ -23,10 +23,19 @@ NORM_TARGETS = ((-3, 0x0123), (-1, 0x0123), (1, 0x0400), (-2, 0x0123), (1, 0x080
 NORM_PERIODS = 30
 NORM_INCREMENT_DRAWS = 256
 
-# Entry, offset above a tie and period of the last three rounding segments
+# Entry, offset above a tie and period of rounding segments 7 to 9
 TIE_TARGETS = (("J21i", 0, 3), ("J12r", 0, 3), ("J21r", 32, 3))
 TIE_DRAWS = 1000000
 TIE_CANDIDATES = 16
+
+# Component, bit, AND term and inverted row of the carry fault that the last rounding segment must show
+# The rows are the first three of the Newton product tree, which its first 3:2 compressor adds.
+CARRY_FAULT = (1, 9, (0, 1), 1)
+CARRY_INCREMENT = 0x0123
+
+# Width and constant row offset of the Newton product tree, as in pce_drift
+PRODUCT_MASK = (1 << 38) - 1
+PRODUCT_OFFSET = -(0x15555 << 19) & PRODUCT_MASK
 
 # Saturation walk
 SATURATION_PAIRS = 7300
@@ -207,7 +216,7 @@ def search_norm(pool, jobs):
 
 
 def search_ties(pool, jobs):
-    report("ties: last three drift_rounding segments")
+    report("ties: drift_rounding segments 7 to 9")
     inputs = rounding_inputs()
     found = []
     for target_number, (name, offset, period) in enumerate(TIE_TARGETS):
@@ -253,6 +262,131 @@ def search_ties(pool, jobs):
                f"{changed} output pairs change with it rounded the other way (draw {-draw} of {len(candidates)} "
                f"candidates, {time.time() - start:.1f} s)")
     return found
+
+
+# Newton product tree with one carry fault
+
+def booth_row(bits, multiplicand):
+    # Form a 20-bit row as pce_booth_row does, sign bit inverted
+    one = (bits ^ (bits >> 1)) & 1
+    two = 1 if bits in (3, 4) else 0
+    negative = bits >> 2
+    extended = multiplicand | ((multiplicand >> 18) << 19)
+    selected = (extended if one else 0) | (((multiplicand << 1) & 0xFFFFF) if two else 0)
+    flipped = selected ^ (0xFFFFF if negative else 0)
+    return flipped ^ (1 << 19), negative
+
+
+def product_rows(component, multiplicand, count=9):
+    # Build the rows of the product tree, digit k shifted by 2k above the previous digit's negative bit
+    recoded = (component & 0x3FFFF) << 1
+    rows = []
+    for digit in range(count):
+        row, negative = booth_row((recoded >> (2 * digit)) & 7, multiplicand & 0x7FFFF)
+        if digit:
+            row = (row << (2 * digit)) | (previous << (2 * digit - 2))
+        rows.append(row)
+        previous = negative
+    return rows if count < 9 else rows + [PRODUCT_OFFSET | (previous << 17) | ((1 - previous) << 16)]
+
+
+def first_rows(component, multiplicand):
+    return product_rows(component, multiplicand, 3)
+
+
+def check_rows():
+    # Compare the ten rows' sum with the product and its rounding half, so the row model is known to be right
+    rng = random.Random("product rows")
+    for _ in range(20000):
+        component = rng.randrange(-model.COMPONENT_MAX, model.COMPONENT_MAX + 1)
+        multiplicand = rng.choice((rng.randrange(1 << 18), component))
+        total = sum(product_rows(component, multiplicand & 0x7FFFF)) & PRODUCT_MASK
+        if total != (component * multiplicand + (1 << 16)) & PRODUCT_MASK:
+            raise SystemExit(f"carry: the rows of {component} times {multiplicand} do not add up to the product")
+
+
+def carry_error(rows, fault):
+    # Return the change in the tree's total when one input of one carry term is inverted
+    _, bit, term, inverted = fault
+    values = [(row >> bit) & 1 for row in rows]
+    exact = (values[0] & values[1]) | (values[0] & values[2]) | (values[1] & values[2])
+    faulty = list(values)
+    faulty[inverted] ^= 1
+    terms = [(0, 1), (0, 2), (1, 2)]
+    mutated = 0
+    for pair in terms:
+        source = faulty if pair == term else values
+        mutated |= source[pair[0]] & source[pair[1]]
+    return (mutated - exact) << (bit + 1)
+
+
+def newton_with_fault(fault):
+    component = fault[0]
+
+    def newton_step(q):
+        # square at pos 3 and product with the factor at pos 6 share the tree
+        value = q[component]
+        n = sum(x * x for x in q) + carry_error(first_rows(value, value), fault)
+        factor = 3 * (1 << 16) - model.rhe(n, 18)
+        result = [model.symsat18(model.rhe(x * factor, 17)) for x in q]
+        product = value * factor + carry_error(first_rows(value, factor), fault)
+        result[component] = model.symsat18(model.rhe(product, 17))
+        return tuple(result)
+    return newton_step
+
+
+def carry_events(task):
+    # Find the first boundary of each seed at which the fault moves the quaternion
+    number, seeds, fault = task
+    length, _, step = gen_cases.ROUNDING_SEGMENTS[number][:3]
+    faulty_step = newton_with_fault(fault)
+    events = []
+    for drift_seed in seeds:
+        lfsr = drift_seed
+        q = (model.COMPONENT_MAX, 0, 0, 0)
+        for boundary in range(2, length // model.PERIOD_PAIRS):
+            rotated = model.drift_rotate(q, *model.drift_angles(lfsr, step))
+            q = model.newton_step(rotated)
+            if faulty_step(rotated) != q:
+                events.append((drift_seed, boundary))
+                break
+            lfsr = model.lfsr8(lfsr)
+    return events
+
+
+def search_carry(pool, jobs):
+    report("carry: last drift_rounding segment")
+    check_rows()
+    inputs = rounding_inputs()
+    number = len(gen_cases.ROUNDING_SEGMENTS) - 1
+    start = time.time()
+    tasks = [(number, seeds, CARRY_FAULT) for seeds in seed_chunks(jobs)]
+    events = sorted(event for chunk in pool.map(carry_events, tasks) for event in chunk)
+    report(f"  {len(events)} seeds move the quaternion with the fault ({time.time() - start:.1f} s)")
+
+    # keep the seed whose output shows the fault in most pairs, drawing increments only if none shows
+    rng = random.Random(f"drift_rounding carry {number}")
+    draws = [rng.randrange(SEED_COUNT) for _ in range(NORM_INCREMENT_DRAWS)]
+    candidates = []
+    for increments in ([CARRY_INCREMENT], draws):
+        for drift_seed, boundary in events:
+            for phase_inc in increments:
+                commits = segment_commits(number, drift_seed, phase_inc)
+                if exact_ties(segment_states(number, commits)):
+                    continue
+                changed = changed_pairs(inputs[number], commits, "newton_step", newton_with_fault(CARRY_FAULT))
+                if changed:
+                    candidates.append((changed, -drift_seed, phase_inc, boundary))
+                    break
+        if candidates:
+            break
+    if not candidates:
+        raise SystemExit("carry: no seed shows the fault")
+
+    changed, drift_seed, phase_inc, boundary = max(candidates)
+    report(f"  segment {number}: seed 0x{-drift_seed:04X}, increment 0x{phase_inc:04X}, the fault first moves the "
+           f"quaternion at boundary {boundary} and changes {changed} output pairs ({time.time() - start:.1f} s)")
+    return [(number, f"0x{-drift_seed:04X}", f"0x{phase_inc:04X}")]
 
 
 # drift_saturation walk
@@ -341,7 +475,7 @@ def check_saturation(commits):
 
 # main
 
-SEARCHES = {"norm": search_norm, "ties": search_ties, "saturation": search_saturation}
+SEARCHES = {"norm": search_norm, "ties": search_ties, "carry": search_carry, "saturation": search_saturation}
 
 
 def main(argv=None):
