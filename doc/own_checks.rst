@@ -7,7 +7,8 @@ latency from input port to output port, the single-cycle timing of the block's t
 cells with the revision ties. They run on the final build after ``signoff run`` in ``make signoff``, and you can
 run them alone on any netlist and database. A seventh, the comparison of two GDS files below M1, proves a
 metal-only revision in ``make trial``. An eighth, a co-simulation of the RTL against the RTL of an earlier commit
-(``make cosim``), shows that a change meant to keep the cycle behaviour keeps it.
+(``make cosim``), shows that a change meant to keep the cycle behaviour keeps it. A ninth (``make walk-mean``)
+measures on the RTL that the phase walk and the drift angles have no mean step.
 
 ::
 
@@ -24,6 +25,8 @@ metal-only revision in ``make trial``. An eighth, a co-simulation of the RTL aga
                                                      another reference commit and length
     make cosim-short                                 one seed of 200,000 cycles, in make ci
     make cosim-selftest                              a copy with a drift fault, then a short run against 1108493
+    make walk-mean                                   the walk and drift means of the working tree's RTL
+    make walk-mean-selftest                          the same on the RTL of 29e2106^, which must fail
 
 ``own-checks`` prints the progress of each check and ends with one line for each, ``PASS name: ...`` or
 ``FAIL name: ...``. It fails if any check fails. Work files go to ``build/checks/own``.
@@ -395,6 +398,13 @@ one C++ harness, ``tests/cosim/cosim.cpp``, which ``tests/cosim/run_cosim.py`` b
 ``COSIM_CURRENT_DIR`` points the current side at another folder with the same three entries. The models and the
 harness are compiled at -O2, the models' start-up code at -O1.
 
+Against ``1108493`` the harness holds ``PHASE_WALK`` and ``DRIFT_STEP`` at 0 (``--walk-drift-off``, which the
+Makefile passes in ``COSIM_OPTIONS``). That RTL reads the LFSR nibbles of the walk and the drift angles as two's
+complement, so the two sides differ wherever either field is not 0 (from core cycle 1,206 with seed 1). The option
+makes the same random draws and writes 0 in place of the drawn value, so the traffic, resets and accesses stay those
+of the seed. A run against a reference that reads the nibbles as ones' complement can leave the option out
+(``COSIM_OPTIONS=``).
+
 Every register and SRAM word of both models starts from a random value (Verilator ``--x-initial unique``), and the
 two models get different seeds (2\ *s* for the current side and 2\ *s* + 1 for the reference, where *s* is the
 seed of the run), so they power up in different states. Both resets are held low from time zero for 40 to 100 ns,
@@ -447,15 +457,15 @@ the core cycle counted from the start of the comparison, the port and both value
 build fails, a seed stops without a verdict or no cycle is compared. Work files and one log for each seed go to
 ``build/cosim/compare``. ``make cosim-short`` runs one seed of 200,000 cycles and is part of ``make ci``.
 
-.. list-table:: Results on the RTL of release 1.2, unchanged since ``1108493``
+.. list-table:: Results on the RTL of ``29e2106``, and of release 1.2 for the run against release 1.1
    :header-rows: 1
    :widths: 30 12 58
 
    * - Run
      - Time
      - Result
-   * - ``make cosim``, against ``1108493``
-     - 38 s
+   * - ``make cosim``, against ``1108493``, ``PHASE_WALK`` and ``DRIFT_STEP`` held at 0
+     - 66 s
      - PASS, 20,000,000 core cycles over four seeds with 15,719,050 output pairs, 1,699 core resets (580 short),
        1,940 APB resets (710 short), 101,098 APB transfers and 6,733 commits seen to act
    * - ``make cosim COSIM_REF=d5ba3a8``, against release 1.1
@@ -470,7 +480,8 @@ build fails, a seed stops without a verdict or no cycle is compared. Work files 
      - FAIL of the faulty copy at core cycle 1206 on ``dout_data``, then PASS against ``1108493``
 
 The times are wall-clock times with four processes, each from an empty ``build/cosim``. The two Verilator builds
-of a run take 16 to 20 s, and four seeds of 5,000,000 cycles run side by side in 22 to 28 s.
+of a run take 16 to 20 s, and four seeds of 5,000,000 cycles run side by side in 22 to 28 s. The run against
+``1108493`` on ``29e2106`` took 66 s beside a flow run on eight threads; the other rows ran on ``1108493``'s RTL.
 
 Self-test of the co-simulation
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -480,9 +491,55 @@ Self-test of the co-simulation
 ``rotated`` register at ``pos`` 1 instead of 2, so the register loads in the same edge as ``rotation_round`` and
 adds the rotation of the previous period to the quaternion (design review row P1). The copy runs against the
 unpatched working tree for one seed of 200,000 cycles, in which the first configuration after power-up writes a
-non-zero ``DRIFT_STEP``. The target passes only when that run ends in ``cosim: FAIL:`` with a mismatch and the
+non-zero ``DRIFT_STEP``, since the fault shows only while the quaternion moves. This run leaves walk and drift on,
+because both sides read the nibbles the same way. The target passes only when that run ends in ``cosim: FAIL:``
+with a mismatch and the
 working tree then passes a run of the same length against ``COSIM_REF``. Seeds 1 to 9 all found the fault, between
 core cycles 1,136 and 16,350.
+
+Walk and drift means
+--------------------
+
+Laser phase noise is a random walk whose steps have zero mean, and the drift's rotations must not add up to a steady
+turn. ``make walk-mean`` measures both on the RTL with a Verilator harness of its own (``tests/walk_mean``), apart
+from the model. After both resets at their minimum length it sends a pair at every ``core_clk`` edge from the fifth,
+commits one field and reads ``R`` from ``COMMIT_INDEX``. Each measurement covers 8,192 matrix periods from period
+``R/8 + 3`` on, once round the sampled LFSR cycle.
+
+- Phase: X = 100 + 0j and Y = 0 in both samples, ``PHASE_WALK`` = W and everything else at its reset value. The
+  harness unwraps the angle of X in output sample ``16k + C`` of every period ``k``. It passes when the angle stays
+  within 3.3 x 2^(W-8) turns of zero, four standard deviations of a zero-mean walk with these steps.
+- Drift: X = 120 + 0j and Y = 0, ``DRIFT_STEP`` = S. Output sample ``16k + 8 + C`` carries ``(a + jb) x 120`` on X
+  and ``(-c + jd) x 120`` on Y. Every 16 periods the harness forms ``conj(q_i) q_(i+16)``, whose vector part over
+  its scalar part is to first order the sum of the step angles, and adds these up. It passes when the mean step on
+  each axis is within 0.25 x 2^(S-1) of zero.
+
+It runs W and S of 8 and 7 with seeds 0x1234, 0xACE1 and 0xBEEF, twelve measurements in all, and fails if any
+fails. ``make walk-mean-selftest`` runs the same on the RTL of ``29e2106^``, taken by ``git archive`` as in the
+co-simulation, and passes only when all twelve fail.
+
+.. list-table:: Results (W and S of 8)
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Seed
+     - ``29e2106`` (ones' complement)
+     - ``29e2106^`` (two's complement)
+   * - 0x1234
+     - phase within 1.21 turns, drift -0.063, -0.024, -0.061
+     - phase -8.98 turns, drift -0.564, -0.530, -0.561
+   * - 0xACE1
+     - phase within 0.68 turns, drift +0.024, +0.114, +0.025
+     - phase -7.58 turns, drift -0.475, -0.375, -0.474
+   * - 0xBEEF
+     - phase within 0.86 turns, drift -0.026, -0.041, -0.026
+     - phase -8.50 turns, drift -0.533, -0.547, -0.531
+
+Drift figures are mean steps on x, y and z in units of 2^(S-1). At W and S of 7 the current RTL stays within 0.61
+turns and 0.123, and the old RTL fails every measurement. Each target takes about 20 s, most of it in the Verilator
+build. The means are not exactly zero because 8,192 periods visit only every eighth LFSR state, and y carries a
+small second-order term (about -0.016 at S = 8), since each period's z angle uses the bits of the previous period's
+x angle. The Python model gives the same sums to within 0.002.
 
 Limits
 ------

@@ -234,7 +234,8 @@ flow through global placement and the spare stage (failing on an unconstrained e
 nothing, an illegal macro or an unconnected supply), `signoff --early` of both grades on that database, the
 floorplan check, and the spare check with its self-test. Coverage and mutants run at 1,125 MHz only, because the
 1,250 MHz grade simulates the same RTL and bench with another period. It also runs a short co-simulation against
-release 1.2's RTL (`make cosim-short`, 200,000 cycles). It took 15 minutes on eight threads (`.ci/run` on a clean
+release 1.2's RTL (`make cosim-short`, 200,000 cycles) and the walk and drift means with their self-test (`make
+walk-mean`, `make walk-mean-selftest`). It took 15 minutes on eight threads (`.ci/run` on a clean
 clone of `51416f0`, with an empty home folder, 912 s). Other targets:
 
 | Target | Does |
@@ -257,7 +258,8 @@ clone of `51416f0`, with an empty home folder, 912 s). Other targets:
 | `make power-report` | the workload power of a signed-off build by class, unit, clock branch and level and hold-buffer sink, and cell leakage at TT and SS, from sign-off's power table (`POWER_SIGNOFF`, by default the sign-off folder of `POWER_GRADE=eldfell_pce`) and the final netlist and database |
 | `make power-estimate` | the workload power of a flow database (`ESTIMATE_DB`, the tree stage's by default) with an earlier sign-off run's activity, for judging a stage's change before sign-off |
 | `make path-classes` | setup slack by path class, the broadcasts from their sources and each clock branch's launch and capture slack, on `PATH_DB` with `PATH_SPEF` (placement estimates without one) against `PATH_SDC` (the 1,250 MHz func SDC by default) |
-| `make cosim`, `make cosim-selftest` | the RTL co-simulated against `COSIM_REF` (release 1.2's `1108493` by default) at every port and core cycle, 20 million cycles over four seeds, and its self-test on the copy with the `rotated` gate at position 1 |
+| `make cosim`, `make cosim-selftest` | the RTL co-simulated against `COSIM_REF` (release 1.2's `1108493` by default) at every port and core cycle, 20 million cycles over four seeds, and its self-test on the copy with the `rotated` gate at position 1. Against `1108493` it holds `PHASE_WALK` and `DRIFT_STEP` at 0 (`--walk-drift-off`), since that RTL read the LFSR nibbles as two's complement |
+| `make walk-mean`, `make walk-mean-selftest` | a Verilator run of the RTL that measures the phase walk's drift in turns and the drift angles' mean step over 8,192 matrix periods at `PHASE_WALK` and `DRIFT_STEP` of 8 and 7, and its self-test, which must fail every measurement on the RTL of `29e2106^` |
 | `make check-eco-route-selftest` | the ECO route's restart after DRT-1231 on a routed database: three pin names that must resolve and four bad cases that must each stop with their own error |
 
 `build/` is not committed. A stage reruns when the content of its inputs changes; the stamps name the inputs by
@@ -318,8 +320,10 @@ The block is one flat level with no hardened block below it, so flat timing acro
   and STATUS checks accept. A minimum-length reset released inside a handshake always refuses or cancels its commit,
   and in the APB reset sweep the commit has always acted before the request falls, except in the setup and access
   windows. "No pair accepted in reset" is judged from the output stream, not from the delay-line memory.
-- Only one exact rounding tie of a second matrix entry reaches the output (segment 7 of `drift_rounding`), so seven
-  output pairs carry the test of that rounding. The lane check of `+test=matrix` uses unit taps only.
+- Exact rounding ties of matrix entries reach the output only in segments 7 (J21i, three output pairs) and 8 (J12r,
+  four pairs) of `drift_rounding`, and each of its norm segments changes one to three output pairs when the Newton
+  factor rounds the other way, so few output pairs carry these tests. The lane check of `+test=matrix` uses unit
+  taps only.
 - The own simulations run at zero delay, so hold on the scan paths rests on the sign-off timing. The scan shift
   expects the chain lengths that `flow/scan_stitch.tcl` deals out, so a change of that rule must be made in both.
 - The broadcast check matches an exception's `-through` against the whole fanout of a start point, so it can count
