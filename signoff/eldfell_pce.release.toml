@@ -21,14 +21,22 @@ built = "build/flow/views/eldfell_pce.*.lib"
 # for any registers whose clock slew is too slow, legalizes only them and routes the changed
 # nets. The Vt recovery then changes the threshold voltage of cells in place, which changes
 # neither their outline nor their pins. Every other cell, the clock tree, the ports and the
-# outline keep what detailed routing gave them. In r15 the hold stage moved twelve registers
-# of a routed clock leaf to a buffer of their own, which this section then excepted; since
-# the tree stage feeds its split buffers from the leaf's input (aeb6f33), the hold stage of
-# r16 moved none, so nothing is excepted. A build whose hold stage prints a "Clock slew:"
-# line fails here until the moved registers are listed.
+# outline keep what detailed routing gave them. In r21 leaf 20 of clk_rotator_second read
+# 60.8 to 61.2 ps of clock slew at SS on five registers after routing, and the hold stage
+# gave them a buffer of its own; it prints each register that it moves (Clock slew: lines),
+# and those are the registers listed here.
 [frozen]
 start = "build/flow/5_2_route.odb"
 keep = ["ports", "pins", "outline", "placement", "clock_tree", "logic"]
+except = [
+    "clock_split_buffer_*",
+    "lane_second.output_component[1].result[9]$_DFF_P_",
+    "lane_second.output_component[3].partial[13]$_DFF_P_",
+    "lane_second.output_component[3].partial[14]$_DFF_P_",
+    "lane_second.output_component[3].partial[36]$_DFF_P_",
+    "lane_second.output_component[3].partial[58]$_DFF_P_",
+]
+reason = "hold repair after detailed routing may only add buffers and route the nets that they cut; a clock buffer of its own (clock_split_buffer_*) for the registers whose clock slew the routed leaf made too slow, and the move of those registers to it, are the one change it may make to the tree"
 
 # Faults of the bench's own checks
 [[fault]]
