@@ -374,4 +374,6 @@ both.
        port at every core cycle. ``make cosim-short`` runs one short seed of it in ``make ci``.
      - ``make cosim``, and ``make cosim-selftest``, which must fail on the copy with the ``rotated`` gate at ``pos`` 1
        (P1)
-     - passes on the RTL unchanged since ``1108493``, and the self-test finds the fault
+     - passes against ``1108493`` with ``PHASE_WALK`` and ``DRIFT_STEP`` held at 0, since the ones' complement
+       reading of their LFSR nibbles (``29e2106``) is meant to change the output wherever either is not 0
+       (``make walk-mean`` measures that change); the self-test finds the fault
