@@ -363,3 +363,25 @@ that decided something is beside this table.
      - 57,780
      - 7,493
      - ``r20_release.rst``
+   * - r21
+     - ones' complement reading of the LFSR nibbles (``29e2106``), release 1.3's flow
+     - clean checkout to GDS, views and sign-off of both grades; see the record for the verdicts
+     - +14.9 at 800 ps, +103.7 at 888.8 ps (sign-off, SS)
+     - 0
+     - +9.5 (sign-off, FF, both grades; +7.0 before the hold stage)
+     - 0
+     - 0 beyond the stock classes
+     - 56,991
+     - 7,426
+     - ``r21_ones_complement.rst``
+   * - r21t
+     - trial revision 0x02 (``trial/rev02``) on r21's final database
+     - metal-only ECO and proofs pass; trial sign-off SIGNOFF PASS at both grades
+     - +14.9 at 800 ps, +103.7 at 888.8 ps (sign-off, SS)
+     - 0
+     - +9.5 (sign-off, FF)
+     - 0
+     - 0 beyond the stock classes
+     - 56,991
+     - 7,426
+     - ``r21_ones_complement.rst``
