@@ -334,8 +334,10 @@ both.
        product's leakage budget is the SLVT share. Standard-cell power at 1,125 MHz stays at most 27.7 mW.
      - sign-off of both configurations on one build from a clean checkout, ``make power-report`` at both clocks
        (``POWER_GRADE``), cell leakage at TT and SS, in the release 1.3 run
-     - r20: both configurations on one build; at 1,125 MHz standard cells 26.1 mW and setup +98.9 ps, cell leakage
-       0.053 mW at TT and 0.464 mW at SS with 1,218 SLVT cells (2.11%); verdicts in ``runs/r20_release.rst``
+     - r20 and r21: both configurations on one build. In r21 (the released RTL) at 1,125 MHz standard cells 25.6 mW
+       and setup +103.7 ps, cell leakage 0.039 mW at TT and 0.382 mW at SS with 77 SLVT cells (0.14%); r20 had 26.1
+       mW, 0.053 and 0.464 mW with 1,218 SLVT cells. Verdicts in ``runs/r20_release.rst`` and
+       ``r21_ones_complement.rst``
    * - G2
      - The 65 ps by which release 1.2's worst path launches late at 800 ps is the gross gap. Reconvergence credit
        returns 20 ps, and taking out three delay buffers gains about 55 ps, which leaves about -20 ps. The path's
@@ -347,8 +349,8 @@ both.
      - timing at 800 ps after placement and after routing, with the path before and after in the run record of the
        release 1.3 run
      - passes: the drift class from ``pair_count`` is -74.7 ps in r17p, +0.9 ps in r19 (advance 20.5 ps) and
-       +10.1 ps in r20 (43.9 ps), the block's worst (``runs/r17p_timing_800.rst``, ``r19_pilot_800.rst``,
-       ``r20_release.rst``)
+       +10.1 ps in r20 (43.9 ps) and +14.9 ps in r21 (45.6 ps), the block's worst (``runs/r17p_timing_800.rst``,
+       ``r19_pilot_800.rst``, ``r20_release.rst``, ``r21_ones_complement.rst``)
    * - G3
      - Sign-off runs the bench with ``+period_ns`` from the first clock of the design file. With one design file for
        both grades (0.8888 ns), the 1,250 MHz run prints 2.2502 GS/s against its minimum of 2.5, and a shared file at

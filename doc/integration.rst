@@ -312,11 +312,11 @@ that ties their inputs:
 Spares are named ``spare_NN_KIND_N``, all LVT (the Vt recovery leaves them as they are), with their outputs open. The
 spare registers' data, scan input and scan enable are tied, so they are on no scan chain and hold a constant. Every
 spare is FIRM and dont_touch, and every tie net dont_touch, so no later stage moves, resizes, buffers or removes
-them. The 1,248 cells take 1.62% of the placed cell area (run r17). The set is sized by reach rather than by count:
+them. The 1,248 cells take 1.61% of the placed cell area (run r21). The set is sized by reach rather than by count:
 every logic cell has each kind within 20 um, and the cells in the SRAM pin channels, where no cluster fits, within 40
 um, and each cluster holds enough for two or three separate small fixes in its region. ``scripts/check_spares.tcl``
-checks the count, the share, the reach, the ties and the kept status on every build (in run r17 every kind was within
-13.0 um of every logic cell, and within 33.8 um in the channels); it is one of the own checks.
+checks the count, the share, the reach, the ties and the kept status on every build (in run r21 every kind was within
+12.9 um of every logic cell, and within 33.8 um in the channels); it is one of the own checks.
 
 .. include:: tables/spare_clusters.rst
 
@@ -398,10 +398,9 @@ that rests on it is an estimate.
 Measured figures
 ----------------
 
-The figures come from the sign-off run of the final database and from the timing models that ``make views`` writes
-from it (``scripts/view_figures.py`` reads their ranges). The rows that name r17 are release 1.2's; the models in
-``views/`` are now r20's, and their ranges have not been read again. Slack is in ps with 5% OCV, the 10% SRAM derate and the
-clock uncertainty in.
+The figures come from the sign-off run of the final database of run r21 at both grades and from the timing models
+that ``make views`` writes from it (``scripts/view_figures.py`` reads their ranges). Slack is in ps with 5% OCV, the
+10% SRAM derate and the clock uncertainty in.
 
 .. list-table::
    :header-rows: 1
@@ -412,48 +411,48 @@ clock uncertainty in.
      - Run
      - Source
    * - Setup slack at SS
-     - 1,250 MHz: +10.1 ps (func), +359.4 ps (shift); 1,125 MHz: +98.9 ps (func), +448.2 ps (shift)
-     - r20
+     - 1,250 MHz: +14.9 ps (func), +339.0 ps (shift); 1,125 MHz: +103.7 ps (func), +427.8 ps (shift)
+     - r21
      - sign-off
    * - Hold slack at FF
-     - +9.6 ps in both modes at both grades, against the +6 ps that flat timing needs
-     - r20
+     - +9.5 ps in both modes at both grades, against the +6 ps that flat timing needs
+     - r21
      - sign-off
    * - Mean ``core_clk`` arrival at the registers
-     - 261.6 ps at SS, 192.3 ps at TT, 153.3 ps at FF
-     - r20
+     - 264.9 ps at SS, 195.0 ps at TT, 155.8 ps at FF
+     - r21
      - sign-off
    * - Mean ``apb_clk`` arrival at the registers
-     - 196.2 ps at SS, 142.8 ps at TT, 112.9 ps at FF
-     - r20
+     - 192.6 ps at SS, 140.5 ps at TT, 111.3 ps at FF
+     - r21
      - sign-off
    * - ``core_clk`` port registers from the mean
-     - at most 30.9 ps at SS, 58.6 ps of skew over all registers
-     - r20
+     - at most 22.1 ps at SS, 57.5 ps of skew over all registers
+     - r21
      - sign-off
    * - ``core_clk`` clock tree path, early to late
-     - 223.9 to 342.6 ps at SS, 131.2 to 203.9 ps at FF
-     - r17
+     - 228.4 to 315.6 ps at SS, 134.6 to 186.8 ps at FF
+     - r21
      - func models
    * - ``apb_clk`` clock tree path, early to late
-     - 179.9 to 212.2 ps at SS, 104.2 to 123.2 ps at FF
-     - r17
+     - 178.5 to 210.5 ps at SS, 103.2 to 121.9 ps at FF
+     - r21
      - func models
    * - ``din`` setup and hold arcs
-     - setup -104.1 to -53.2 ps and hold 93.3 to 146.4 ps at SS, setup -77.8 to -45.7 ps and hold 75.5 to 99.9 ps
+     - setup -109.0 to -56.0 ps and hold 96.6 to 163.9 ps at SS, setup -78.9 to -54.2 ps and hold 79.5 to 101.1 ps
        at FF
-     - r17
+     - r21
      - func models
    * - ``dout`` clock-to-output at 11.5 fF
-     - 471.3 to 562.6 ps at SS, 254.7 to 291.7 ps at FF
-     - r17
+     - 471.1 to 551.0 ps at SS, 255.0 to 286.3 ps at FF
+     - r21
      - func models
    * - Power of the workload at TT
-     - 1,125 MHz: 64.7 mW, of which 38.6 mW in the SRAMs (22.6 mW of their view, 16 mW assumed); 1,250 MHz: 69.6
-       mW, of which 40.9 mW in the SRAMs; estimates. Cell leakage 0.053 mW at TT and 0.464 mW at SS (100 C)
-     - r20
+     - 1,125 MHz: 64.2 mW, of which 38.6 mW in the SRAMs (22.6 mW of their view, 16 mW assumed); 1,250 MHz: 69.1
+       mW, of which 40.9 mW in the SRAMs; estimates. Cell leakage 0.039 mW at TT and 0.382 mW at SS (100 C)
+     - r21
      - sign-off
    * - Static IR drop
-     - worst rail 1.21% (8.5 mV) at 1,125 MHz and 1.32% (9.3 mV) at 1,250 MHz of 0.7 V, an estimate
-     - r20
+     - worst rail 1.08% (7.6 mV) at 1,125 MHz and 1.17% (8.2 mV) at 1,250 MHz of 0.7 V, an estimate
+     - r21
      - sign-off
