@@ -241,8 +241,9 @@ nothing, an illegal macro or an unconnected supply), `signoff --early` of both g
 floorplan check, and the spare check with its self-test. Coverage and mutants run at 1,125 MHz only, because the
 1,250 MHz grade simulates the same RTL and bench with another period. It also runs a short co-simulation against
 release 1.2's RTL (`make cosim-short`, 200,000 cycles) and the walk and drift means with their self-test (`make
-walk-mean`, `make walk-mean-selftest`). It took 15 minutes on eight threads (`.ci/run` on a clean
-clone of `51416f0`, with an empty home folder, 912 s). Other targets:
+walk-mean`, `make walk-mean-selftest`). It took 25 minutes on eight threads (`.ci/run` on a clean
+clone of `d4a54c8`, with an empty home folder, 1,471 s, of which 16 minutes in the flow to the spare stage). Other
+targets:
 
 | Target | Does |
 |---|---|
