@@ -151,7 +151,11 @@ def cos8(j):
 
 # coefficients
 
-def coef(q, phi):
+ENTRY_NAMES = ("J11r", "J11i", "J12r", "J12i", "J21r", "J21i", "J22r", "J22i")
+
+
+def coefficient_sums(q, phi):
+    # Jones matrix entries before rounding, in units of 2^-17, in the order of ENTRY_NAMES
     a, b, c, d = q
     angle = (phi >> 8) & 0xFF
     cosine = cos8(angle)
@@ -167,7 +171,7 @@ def coef(q, phi):
     c_sin = c * sine
     d_cos = d * cosine
 
-    sums = (
+    return (
         a_cos - b_sin,
         a_sin + b_cos,
         c_cos - d_sin,
@@ -177,7 +181,10 @@ def coef(q, phi):
         a_cos + b_sin,
         a_sin - b_cos,
     )
-    return [sat(rhe(value, 17), 12) for value in sums]
+
+
+def coef(q, phi):
+    return [sat(rhe(value, 17), 12) for value in coefficient_sums(q, phi)]
 
 
 IDENTITY_MATRIX = (2047, 0, 0, 0, 0, 0, 2047, 0)

@@ -16,7 +16,6 @@ from pce_model import Commit, Config
 
 FD_TAPS = gen_cases.DEFAULT_TAPS
 SEED_COUNT = 1 << 16
-ENTRY_NAMES = ("J11r", "J11i", "J12r", "J12i", "J21r", "J21i", "J22r", "J22i")
 
 # Norm offset from its rounding point and first phase increment of the first seven rounding segments
 NORM_TARGETS = ((-3, 0x0123), (-1, 0x0123), (1, 0x0400), (-2, 0x0123), (1, 0x0800), (1, 0x0400), (1, 0x0400))
@@ -61,15 +60,6 @@ def norm_offset(rotated):
     return n - ((n >> 18) << 18) - (1 << 17)
 
 
-def coefficient_sums(q, phi):
-    a, b, c, d = q
-    angle = (phi >> 8) & 0xFF
-    cosine = model.cos8(angle)
-    sine = model.sin8(angle)
-    return (a * cosine - b * sine, a * sine + b * cosine, c * cosine - d * sine, c * sine + d * cosine,
-            -c * cosine - d * sine, d * cosine - c * sine, a * cosine + b * sine, a * sine - b * cosine)
-
-
 def tie_offset(value):
     return value - ((value >> 17) << 17) - (1 << 16)
 
@@ -78,10 +68,10 @@ def exact_ties(states):
     # List each exact tie whose rounding changes the entry
     ties = []
     for period, state in enumerate(states[:-1], start=1):
-        for entry, value in enumerate(coefficient_sums(state.q, state.phi)):
+        for entry, value in enumerate(model.coefficient_sums(state.q, state.phi)):
             quotient = value >> 17
             if tie_offset(value) == 0 and model.sat(quotient, 12) != model.sat(quotient + 1, 12):
-                ties.append((period, ENTRY_NAMES[entry]))
+                ties.append((period, model.ENTRY_NAMES[entry]))
     return ties
 
 
@@ -221,7 +211,7 @@ def search_ties(pool, jobs):
     found = []
     for target_number, (name, offset, period) in enumerate(TIE_TARGETS):
         number = len(NORM_TARGETS) + target_number
-        entry = ENTRY_NAMES.index(name)
+        entry = model.ENTRY_NAMES.index(name)
         rng = random.Random(f"drift_rounding tie {number}")
         start = time.time()
         candidates = []
@@ -233,7 +223,7 @@ def search_ties(pool, jobs):
             states = segment_states(number, commits)
 
             # target entry, even quotient, not saturated
-            value = coefficient_sums(states[period - 1].q, states[period - 1].phi)[entry]
+            value = model.coefficient_sums(states[period - 1].q, states[period - 1].phi)[entry]
             quotient = value >> 17
             if tie_offset(value) != offset or quotient & 1:
                 continue

@@ -45,18 +45,6 @@ def shifted(samples, i, shift):
     return samples[i - shift] if i - shift >= 0 else (0, 0, 0, 0)
 
 
-ENTRY_NAMES = ("J11r", "J11i", "J12r", "J12i", "J21r", "J21i", "J22r", "J22i")
-
-
-def coefficient_sums(q, phi):
-    a, b, c, d = q
-    angle = (phi >> 8) & 0xFF
-    cs = model.cos8(angle)
-    sn = model.sin8(angle)
-    return (a * cs - b * sn, a * sn + b * cs, c * cs - d * sn, c * sn + d * cs,
-            -c * cs - d * sn, d * cs - c * sn, a * cs + b * sn, a * sn - b * cs)
-
-
 def coefficient_ties(pairs, events, fd_taps):
     # exact ties whose upward rounding would give another entry
     ties = []
@@ -64,11 +52,11 @@ def coefficient_ties(pairs, events, fd_taps):
         n_periods = len(segment_pairs) // model.PERIOD_PAIRS
         states = model.period_states(n_periods, commits, fd_taps)
         for period, state in enumerate(states[:-1], start=1):
-            for entry, value in enumerate(coefficient_sums(state.q, state.phi)):
+            for entry, value in enumerate(model.coefficient_sums(state.q, state.phi)):
                 quotient = value >> 17
                 tie = value - (quotient << 17) == 1 << 16
                 if tie and model.sat(quotient, 12) != model.sat(quotient + 1, 12):
-                    ties.append((number, period, ENTRY_NAMES[entry]))
+                    ties.append((number, period, model.ENTRY_NAMES[entry]))
     return ties
 
 
@@ -78,8 +66,8 @@ def ties_up_coef(entries):
 
     def coef(q, phi):
         matrix = exact(q, phi)
-        for entry, value in enumerate(coefficient_sums(q, phi)):
-            if ENTRY_NAMES[entry] in entries:
+        for entry, value in enumerate(model.coefficient_sums(q, phi)):
+            if model.ENTRY_NAMES[entry] in entries:
                 matrix[entry] = model.sat((value + (1 << 16)) >> 17, 12)
         return matrix
     return coef
@@ -525,8 +513,8 @@ class CaseTest(unittest.TestCase):
         pairs, events = gen_cases.case_drift_rounding(fd_taps)
         ties = coefficient_ties(pairs, events, fd_taps)
         print(f"\ndrift_rounding coefficient ties (segment, period, entry): {ties}", flush=True)
-        row_one = ENTRY_NAMES[:4]
-        row_two = ENTRY_NAMES[4:]
+        row_one = model.ENTRY_NAMES[:4]
+        row_two = model.ENTRY_NAMES[4:]
         self.assertTrue(any(name in row_two for _, _, name in ties), "no tie in J21 or J22")
         self.assertTrue(any(name in row_one for _, _, name in ties), "no tie in J11 or J12")
         self.assertTrue(all(period <= 6 for _, period, _ in ties), "a tie comes late in its segment")
@@ -550,7 +538,7 @@ class CaseTest(unittest.TestCase):
         events = events[:resets[6]]
         self.assertEqual(coefficient_ties(pairs, events, fd_taps), [])
         expected = model.run_case(pairs, events, fd_taps)
-        with mock.patch.object(model, "coef", ties_up_coef(ENTRY_NAMES)):
+        with mock.patch.object(model, "coef", ties_up_coef(model.ENTRY_NAMES)):
             self.assertEqual(model.run_case(pairs, events, fd_taps), expected)
 
     def test_drift_saturation_reaches_the_limit(self):
