@@ -231,6 +231,35 @@ def case_drift_saturation(fd_taps, commits=SATURATION_COMMITS):
     return pairs, events
 
 
+def newton_wrapping(q):
+    # Newton step that wraps b, c and d to 18 bits instead of saturating them
+    # Component a is left saturating, because it reaches 2^17 from the identity.
+    factor = model.newton_factor(q)
+    a = model.symsat18(model.rhe(q[0] * factor, 17))
+    return (a,) + tuple(model.to_signed(model.rhe(component * factor, 17), 18) for component in q[1:])
+
+
+def newton_saturates(rotated):
+    # Check whether the Newton step rounds b, c or d beyond 2^17 - 1
+    factor = model.newton_factor(rotated)
+    return any(abs(model.rhe(component * factor, 17)) > model.COMPONENT_MAX for component in rotated[1:])
+
+
+def saturating_boundaries(pairs, events, fd_taps):
+    # List the boundaries whose Newton step rounds b, c or d beyond 2^17 - 1
+    commits = [model.Commit(event.index, event.config) for event in events if event.kind == "commit"]
+    commit_at = {commit.index // model.PERIOD_PAIRS: commit.config for commit in commits}
+    states = model.period_states(len(pairs) // model.PERIOD_PAIRS, commits, fd_taps)
+    cfg = model.default_config(fd_taps)
+    boundaries = []
+    for k in range(1, len(states)):
+        rotated = model.drift_rotate(states[k - 1].q, *model.drift_angles(states[k - 1].drift_lfsr, cfg.drift_step))
+        if newton_saturates(rotated):
+            boundaries.append(k)
+        cfg = commit_at.get(k, cfg)
+    return boundaries
+
+
 CASES = {
     "workload": case_workload,
     "identity": case_identity,

@@ -99,14 +99,6 @@ def entry_changed(boundary, entry, change):
     return coef
 
 
-def newton_wrapping(q):
-    # Newton step that wraps b, c and d to 18 bits instead of saturating them
-    # Component a is left saturating, because it reaches 2^17 from the identity.
-    factor = model.newton_factor(q)
-    a = model.symsat18(model.rhe(q[0] * factor, 17))
-    return (a,) + tuple(model.to_signed(model.rhe(component * factor, 17), 18) for component in q[1:])
-
-
 def changed_pairs(pairs, commits, name, replacement):
     expected = model.run_segment(pairs, commits, FD_TAPS)
     with mock.patch.object(model, name, replacement):
@@ -381,12 +373,6 @@ def search_carry(pool, jobs):
 
 # drift_saturation walk
 
-def saturates(rotated):
-    # Check whether b, c or d rounds beyond 2^17 - 1 in the Newton step
-    factor = model.newton_factor(rotated)
-    return any(abs(model.rhe(component * factor, 17)) > model.COMPONENT_MAX for component in rotated[1:])
-
-
 def walk_stage(task):
     # Walk one chunk of seeds, keeping the highest end in c and every saturation
     q, seeds, shortest, longest, last = task
@@ -397,7 +383,7 @@ def walk_stage(task):
         state = q
         for length in range(1, longest + 1):
             rotated = model.drift_rotate(state, *model.drift_angles(lfsr, SATURATION_STEP))
-            if length <= last and saturates(rotated):
+            if length <= last and gen_cases.newton_saturates(rotated):
                 hits.append((length, seed))
                 break
             state = model.newton_step(rotated)
@@ -447,17 +433,8 @@ def check_saturation(commits):
     # Confirm on the whole case that a Newton step saturates and that wrapping changes the output
     pairs, events = gen_cases.case_drift_saturation(FD_TAPS, commits)
     segment = [Commit(event.index, event.config) for event in events]
-    states = model.period_states(len(pairs) // model.PERIOD_PAIRS, segment, FD_TAPS)
-    commit_at = {commit.index // model.PERIOD_PAIRS: commit.config for commit in segment}
-    config = model.default_config(FD_TAPS)
-    boundaries = []
-    for k in range(1, len(states)):
-        previous = states[k - 1]
-        rotated = model.drift_rotate(previous.q, *model.drift_angles(previous.drift_lfsr, config.drift_step))
-        if saturates(rotated):
-            boundaries.append(k)
-        config = commit_at.get(k, config)
-    changed = changed_pairs(pairs, segment, "newton_step", newton_wrapping)
+    boundaries = gen_cases.saturating_boundaries(pairs, events, FD_TAPS)
+    changed = changed_pairs(pairs, segment, "newton_step", gen_cases.newton_wrapping)
     report(f"  saturating boundaries {boundaries}, {changed} output pairs change when the Newton step wraps")
     if not boundaries or not changed:
         raise SystemExit("saturation: the case does not reach the saturation")

@@ -94,30 +94,6 @@ def nibble_sums(seed):
     return len(states), v, walk, angles
 
 
-def newton_wrapping(q):
-    # Newton step that wraps b, c and d to 18 bits instead of saturating them
-    # Component a is left saturating, because it reaches 2^17 from the identity.
-    factor = model.newton_factor(q)
-    a = model.symsat18(model.rhe(q[0] * factor, 17))
-    return (a,) + tuple(model.to_signed(model.rhe(component * factor, 17), 18) for component in q[1:])
-
-
-def saturating_boundaries(pairs, events, fd_taps):
-    # List the boundaries whose Newton step rounds b, c or d beyond 2^17 - 1
-    commits = [Commit(event.index, event.config) for event in events if event.kind == "commit"]
-    commit_at = {commit.index // model.PERIOD_PAIRS: commit.config for commit in commits}
-    states = model.period_states(len(pairs) // model.PERIOD_PAIRS, commits, fd_taps)
-    cfg = model.default_config(fd_taps)
-    boundaries = []
-    for k in range(1, len(states)):
-        rotated = model.drift_rotate(states[k - 1].q, *model.drift_angles(states[k - 1].drift_lfsr, cfg.drift_step))
-        factor = model.newton_factor(rotated)
-        if any(abs(model.rhe(component * factor, 17)) > model.COMPONENT_MAX for component in rotated[1:]):
-            boundaries.append(k)
-        cfg = commit_at.get(k, cfg)
-    return boundaries
-
-
 class ArithmeticTest(unittest.TestCase):
 
     def test_rhe_ties_to_even(self):
@@ -544,13 +520,13 @@ class CaseTest(unittest.TestCase):
     def test_drift_saturation_reaches_the_limit(self):
         fd_taps = gen_cases.DEFAULT_TAPS
         pairs, events = gen_cases.case_drift_saturation(fd_taps)
-        boundaries = saturating_boundaries(pairs, events, fd_taps)
+        boundaries = gen_cases.saturating_boundaries(pairs, events, fd_taps)
         print(f"\ndrift_saturation saturating boundaries: {boundaries}", flush=True)
         self.assertTrue(boundaries, "no Newton step of b, c or d reaches the saturation")
 
         # wrapping instead of saturating must change the output
         expected = model.run_case(pairs, events, fd_taps)
-        with mock.patch.object(model, "newton_step", newton_wrapping):
+        with mock.patch.object(model, "newton_step", gen_cases.newton_wrapping):
             changed = model.run_case(pairs, events, fd_taps)
         self.assertNotEqual(changed, expected, "the saturation does not reach the output")
 
