@@ -392,7 +392,8 @@ Co-simulation
 ``1108493`` by default) side by side and fails at the first core cycle in which any output port differs. Each side
 is verilated from the files of its own ``design.json``, with its own ``sim/fakeregfile_128x64.v`` and
 ``sim/ICGx2_ASAP7_75t_L.v``, under a prefix of its own (``Vcurrent`` and ``Vreference``), and both are linked into
-one C++ harness, ``tests/cosim/cosim.cpp``, which ``tests/cosim/run_cosim.py`` builds and runs. The reference's
+one C++ harness, ``tests/cosim/cosim.cpp``, which ``tests/cosim/run_cosim.py`` builds and runs. Its clocks and
+register map are in ``tests/cosim/pce_bench.h``, which the walk and drift harness shares. The reference's
 ``rtl/``, ``sim/`` and ``design.json`` are taken from the commit with ``git archive`` into
 ``build/cosim/compare/source-HASH``, so the repository must hold that commit (a shallow clone fails).
 ``COSIM_CURRENT_DIR`` points the current side at another folder with the same three entries. The models and the

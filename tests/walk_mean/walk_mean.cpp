@@ -11,33 +11,16 @@
 #include <string>
 #include <vector>
 
+#include "../cosim/pce_bench.h"
 #include "Vpce.h"
 #include "verilated.h"
 
 namespace {
 
-// Clocks, in ps
-constexpr uint64_t CORE_HIGH = 444;
-constexpr uint64_t CORE_LOW = 445;
-constexpr uint64_t APB_HALF = 5000;
+using namespace pce;
+
+// First apb_clk edge, in ps
 constexpr uint64_t APB_FIRST_EDGE = 2500;
-
-// Both resets low from power-up for 40 ns, the minimum (four apb_clk periods)
-constexpr uint64_t RESET_LENGTH = 40000;
-constexpr uint64_t EDGES_AFTER_RESET = 4;
-
-// Register map
-constexpr uint32_t ID = 0x000;
-constexpr uint32_t CTRL = 0x004;
-constexpr uint32_t STATUS = 0x008;
-constexpr uint32_t COMMIT_INDEX = 0x00c;
-constexpr uint32_t DELAY_X = 0x010;
-constexpr uint32_t DELAY_Y = 0x014;
-constexpr uint32_t PHASE_INC = 0x018;
-constexpr uint32_t PHASE_WALK = 0x01c;
-constexpr uint32_t DRIFT_STEP = 0x020;
-constexpr uint32_t DRIFT_SEED = 0x024;
-constexpr uint32_t PHASE_SEED = 0x028;
 
 // Samples of one matrix period, and limits
 constexpr uint64_t PERIOD_SAMPLES = 16;
@@ -142,8 +125,8 @@ private:
     // Advance to the next clock or reset event and evaluate it
     void step() {
         uint64_t now = std::min(core_next, apb_next);
-        if (!released && RESET_LENGTH <= now) {
-            now = RESET_LENGTH;
+        if (!released && MINIMUM_RESET <= now) {
+            now = MINIMUM_RESET;
             released = true;
             model->core_rst_n = 1;
             model->apb_rst_n = 1;
